@@ -10,7 +10,7 @@ include flow/flow.mk
 -include model/model.mk
 -include eco/eco.mk
 
-.PHONY: test ci bench refmodel fourstate scanshift signoff
+.PHONY: test ci bench refmodel fourstate scanshift signoff own-checks check-scan check-slvt check-clocks check-floorplan
 
 # ----------------------------------------------------------------------------
 # Function
@@ -41,5 +41,29 @@ test: ci
 # ----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS
 # ----------------------------------------------------------------------------
+# The command and the own checks all run, and make fails if any fails.
 signoff: views
-	signoff run signoff/eqm.toml -j $(CORES)
+	@status=0; \
+	signoff run signoff/eqm.toml -j $(CORES) -D build=$(EQM_BUILD) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layout
+# ----------------------------------------------------------------------------
+FINAL_ODB := $(EQM_BUILD)/6_final.odb
+
+own-checks: check-scan check-slvt check-clocks check-floorplan fourstate
+
+check-scan: $(FINAL_ODB)
+	bash scripts/scan_shift.sh $(FINAL_ODB)
+
+check-slvt: $(FINAL_ODB)
+	$(EQM_ODBPY) scripts/check_slvt.py $(FINAL_ODB) 28
+
+check-clocks: $(FINAL_ODB)
+	$(EQM_ENV) STAGE_DB=$(FINAL_ODB) STAGE_SPEF_SLOW=$(EQM_BUILD)/6_final.spef \
+	  STAGE_SPEF_FAST=$(EQM_BUILD)/6_final.spef $(EQM_OPENROAD) scripts/clock_report.tcl
+
+check-floorplan: $(FINAL_ODB)
+	$(EQM_ODBPY) scripts/check_floorplan.py $(EQM_BUILD)/2_floorplan.odb $(FINAL_ODB)

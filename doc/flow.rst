@@ -35,8 +35,12 @@ floorplan  outline, macros,    ``flow/floorplan.tcl``       ``2_1_outline.odb``
 place      global placement    ``flow/place_global.tcl``    ``3_1_global.odb``
 \          scan chains         ``flow/scan_stitch.py``      ``3_2_chains.odb``
 \          repair, legalizing  ``flow/place_detail.tcl``    ``3_place.odb``
-cts        clock trees         ``flow/cts.tcl``             ``4_cts.odb``
-route      routing             ``flow/route.tcl``           ``5_route.odb``
+cts        clock trees         ``flow/cts_tree.tcl``        ``4_1_tree.odb``
+\          chains along the    ``flow/scan_reorder.py``     ``4_2_chains.odb``
+           tree
+\          timing repair       ``flow/cts_repair.tcl``      ``4_cts.odb``
+grt        global routing      ``flow/global_route.tcl``    ``5_1_grt.odb``
+route      detailed routing    ``flow/route.tcl``           ``5_route.odb``
 final      fill, extraction    ``flow/final.tcl``           ``6_final.odb``, ``.def``,
                                                             ``.v``, ``.spef``
 \          stream out          ``flow/stream_gds.py``       ``6_final.gds``
@@ -256,8 +260,22 @@ alternately west to east and back, and cut into chains 0 to 14 of equal
 length. A synchronizer's first stage (a flop whose D is an asynchronous reset
 port through buffers at most) never ends a chain. SDFH has only QN, so every
 hop inverts. ``scan_out`` is released from its tie cell and joined to the last
-flop of its chain. ``reports/scan_chains.json`` lists each chain in order for
-the scan shift simulation.
+flop of its chain. ``reports/scan_chains.json`` lists each chain in order.
+
+Once the clock trees are built, ``flow/scan_reorder.py`` stitches the chains
+again along the trees, ahead of timing repair. The placement order joins
+about every flop to one on another leaf clock net, and the skew between
+leaf nets broke hold on 5,054 scan hops at FF (with the repair's 10 ps
+margin) on the database of run R04; hop within one leaf net missed none.
+The flops of each domain are grouped by leaf clock net, the groups are
+ordered along a Hilbert curve of their centres, and the flops of a group by
+nearest neighbour; chain 15 keeps the ``aclk`` flops, chains 0 to 14 share
+the ``clk`` flops in equal parts, and no chain ends on a synchronizer's first
+stage. On the same database the hold misses fell from 6,990 endpoints to
+2,741, of which 800 scan hops (``scripts/hold_profile.tcl``, run R05). The
+chain ports keep their buffers, and ``reports/scan_chains_tree.txt`` gives
+each chain's length and leaf-net crossings. The scan shift simulation traces
+the chains from the final netlist and needs no list.
 
 6. Power grid
 =============
@@ -290,9 +308,10 @@ square, the figures of the extraction rules, for the grid analysis.
 
 Global placement is timing-driven (functional SDC) and routability-driven at
 a target density of 0.60, and keeps the buffers of its own repair. After the
-chains are stitched, every port gets a ``BUFx4_ASAP7_75t_L`` (``scan_en`` and
-``scan_mode`` by ``insert_buffer``, since ``buffer_ports`` skips inputs under
-case analysis), ties are split per load, ``repair_design`` fixes slew,
+chains are stitched, every port gets a ``BUFx4_ASAP7_75t_L`` (``scan_en``,
+``scan_mode`` and ``scan_in`` by ``insert_buffer``, since ``buffer_ports``
+skips inputs under case analysis and inputs whose only loads are scan pins),
+ties are split per load, ``repair_design`` fixes slew,
 capacitance and fanout, and the cells are legalized and mirrored.
 ``reports/place.txt`` gives the setup WNS and TNS at SS with the derates, the
 global route estimate by layer and the utilization over the L.
@@ -309,11 +328,31 @@ the builder gives them, which clocks them ahead of the mean flop, as their
 55 ps of hold wants. The clock wires are estimated on M5. The SDC is read
 again with ``::clock_tree_built`` set to 1. The builder balances each clock
 alone, so buffers at the ``aclk`` root bring its mean register arrival within
-10 ps of that of ``clk``. Setup and then hold (10 ps margin) are repaired at
-both corners. Routing repairs timing again
-on the global routes and then routes in detail. The final stage fills the
-rows, writes the database, DEF and netlist ahead of extraction, extracts with
-the kit's rules, writes the SPEF and streams the GDS with the kit's cell GDS.
+10 ps of that of ``clk``. The chains are then stitched again along the trees
+(section 5), and setup and then hold (10 ps margin) are repaired at both
+corners.
+
+Global routing holds back capacity on each layer: 0.35 of M2, 0.30 of M3,
+0.25 of M4 and 0.15 of M5 to M7. At 0.25 on every layer (run R04) M2 was 47%
+full and the first pass of detailed routing left 34,844 markers, most of them
+end-of-line and spacing on M2 and M3. At 0.50 and 0.45 on M2 and M3 (run
+R05a) the queue table overflowed until 60 extra iterations, and the repair
+that followed stalled in the incremental maze router, and so did
+``repair_design`` at the present settings (run R05). The global routes are
+therefore saved without repair, and the setup and hold misses that they
+show (-67.9 ps at SS and -41.3 ps at FF in run R05) are left to a repair on
+the routed database. A first script for that repair was tried on a routed
+development database and failed: the detailed router routed every net
+again over the wires that were kept (704,796 markers after 30% of its first
+pass), with or without the global route guides of the unchanged nets, so it
+is not part of the flow. The kit's technology LEF has no
+antenna rules, so ``check_antennas`` after detailed routing has nothing to
+measure.
+
+The final stage fills the rows, writes the database, DEF and netlist ahead
+of extraction, extracts with the kit's rules, writes the SPEF and streams the
+GDS with the kit's cell GDS. ORFS gives ASAP7 no metal fill, so fill means
+filler cells only.
 
 9. Checks
 =========

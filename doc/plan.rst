@@ -204,6 +204,26 @@ configuration names them related clocks. Only the AXI front end runs on
 response back without synchronizers. The two trees are balanced to the same
 insertion delay.
 
+The trees are held to the targets of the following table, which
+``scripts/clock_report.tcl`` measures on a database per corner. The insertion
+delay is the mean arrival at the registers, and the spread is the latest
+minus the earliest register arrival of one clock.
+
+=============================  ==============================  ==========
+Quantity                       Target                          Corner
+=============================  ==============================  ==========
+Mean insertion, each clock     at most a third of the period   SS
+                               (387.5 ps)
+Register spread, each clock    at most a tenth of the period   SS
+                               (116.3 ps)
+``aclk`` mean against ``clk``  within 10 ps                    SS and FF
+=============================  ==============================  ==========
+
+A third of the period leaves the cluster's tree room to balance its own
+registers to the block, and a tenth keeps the hold repair between leaf nets
+small. Registers at the ports are reported against the mean as well, and
+sign-off holds them to 5% of the period or 30 ps.
+
 5.2 Resets
 ----------
 

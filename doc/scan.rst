@@ -10,8 +10,10 @@ EQM Event Queue Manager: Scan Chains
 =================
 
 Every flop of the EQM is an ``SDFHx*`` scan flop. The flops are swapped in
-after the floorplan and stitched into 16 chains after global placement. The
-``clk`` flops are shared out over chains 0 to 14 in placement order, and the
+after the floorplan and stitched into 16 chains after global placement, then
+stitched again along the built clock trees, leaf clock net by leaf clock net,
+so that few hops join flops of two leaf nets and need hold buffers. The
+``clk`` flops are shared out over chains 0 to 14 in equal parts, and the
 ``aclk`` flops form chain 15 alone, so no chain changes clock and no lockup
 latch is needed. ``SDFHx*`` has only a ``QN`` output, so every stage inverts
 and a chain of odd length returns its pattern inverted.

@@ -52,7 +52,7 @@ define eqm_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route final views ci-place eqm-clean eqm-force
+.PHONY: synth floorplan place cts grt route final views ci-place eqm-clean eqm-force
 eqm-force:
 
 # ----------------------------------------------------------------------------
@@ -81,11 +81,20 @@ $(EQM_BUILD)/stamps/3_2_chains: eqm-force $(EQM_BUILD)/3_1_global.odb
 $(EQM_BUILD)/stamps/3_3_detail: eqm-force $(EQM_BUILD)/3_2_chains.odb
 	$(call eqm_stamp,$(EQM_BUILD)/3_2_chains.odb $(STAGE_COMMON) flow/place_detail.tcl,)
 
-$(EQM_BUILD)/stamps/4_cts: eqm-force $(EQM_BUILD)/3_place.odb
-	$(call eqm_stamp,$(EQM_BUILD)/3_place.odb $(STAGE_COMMON) flow/cts.tcl,)
+$(EQM_BUILD)/stamps/4_1_tree: eqm-force $(EQM_BUILD)/3_place.odb
+	$(call eqm_stamp,$(EQM_BUILD)/3_place.odb $(STAGE_COMMON) flow/cts_tree.tcl,)
 
-$(EQM_BUILD)/stamps/5_route: eqm-force $(EQM_BUILD)/4_cts.odb
-	$(call eqm_stamp,$(EQM_BUILD)/4_cts.odb $(STAGE_COMMON) flow/route.tcl,)
+$(EQM_BUILD)/stamps/4_2_chains: eqm-force $(EQM_BUILD)/4_1_tree.odb
+	$(call eqm_stamp,$(EQM_BUILD)/4_1_tree.odb $(EQM_BUILD)/reports/scan_chains.json flow/scan_reorder.py,)
+
+$(EQM_BUILD)/stamps/4_cts: eqm-force $(EQM_BUILD)/4_2_chains.odb
+	$(call eqm_stamp,$(EQM_BUILD)/4_2_chains.odb $(STAGE_COMMON) flow/cts_repair.tcl,)
+
+$(EQM_BUILD)/stamps/5_1_grt: eqm-force $(EQM_BUILD)/4_cts.odb
+	$(call eqm_stamp,$(EQM_BUILD)/4_cts.odb $(STAGE_COMMON) flow/global_route.tcl,)
+
+$(EQM_BUILD)/stamps/5_route: eqm-force $(EQM_BUILD)/5_1_grt.odb
+	$(call eqm_stamp,$(EQM_BUILD)/5_1_grt.odb $(STAGE_COMMON) flow/route.tcl,)
 
 $(EQM_BUILD)/stamps/6_final: eqm-force $(EQM_BUILD)/5_route.odb
 	$(call eqm_stamp,$(EQM_BUILD)/5_route.odb $(STAGE_COMMON) flow/final.tcl flow/stream_gds.py,)
@@ -146,13 +155,27 @@ $(EQM_BUILD)/3_place.odb: $(EQM_BUILD)/stamps/3_3_detail
 # ----------------------------------------------------------------------------
 cts: $(EQM_BUILD)/4_cts.odb
 
+$(EQM_BUILD)/4_1_tree.odb: $(EQM_BUILD)/stamps/4_1_tree
+	$(call eqm_run,$(EQM_OPENROAD) flow/cts_tree.tcl,4_1_tree)
+
+$(EQM_BUILD)/4_2_chains.odb: $(EQM_BUILD)/stamps/4_2_chains
+	$(call eqm_run,$(EQM_ODBPY) flow/scan_reorder.py,4_2_chains)
+	@head -1 $(EQM_BUILD)/reports/scan_chains_tree.txt
+
 $(EQM_BUILD)/4_cts.odb: $(EQM_BUILD)/stamps/4_cts
-	$(call eqm_run,$(EQM_OPENROAD) flow/cts.tcl,4_cts)
+	$(call eqm_run,$(EQM_OPENROAD) flow/cts_repair.tcl,4_3_repair)
+	@cat $(EQM_BUILD)/reports/4_cts.txt
+
+grt: $(EQM_BUILD)/5_1_grt.odb
+
+$(EQM_BUILD)/5_1_grt.odb: $(EQM_BUILD)/stamps/5_1_grt
+	$(call eqm_run,$(EQM_OPENROAD) flow/global_route.tcl,5_1_grt)
+	@cat $(EQM_BUILD)/reports/5_1_grt.txt
 
 route: $(EQM_BUILD)/5_route.odb
 
 $(EQM_BUILD)/5_route.odb: $(EQM_BUILD)/stamps/5_route
-	$(call eqm_run,$(EQM_OPENROAD) flow/route.tcl,5_route)
+	$(call eqm_run,$(EQM_OPENROAD) flow/route.tcl,5_2_route)
 
 final: $(EQM_BUILD)/6_final.gds
 

@@ -11,12 +11,18 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Buffers and repair
 # ----------------------------------------------------------------------------
-# buffer_ports skips inputs under case analysis, so the test inputs get
-# their buffers by insert_buffer.
+# buffer_ports skips inputs under case analysis, and the scan inputs, whose
+# only loads are scan pins that the function mode holds off, so the test
+# inputs get their buffers by insert_buffer.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 foreach port {scan_en scan_mode} {
   insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name ${port}_input -net_name ${port}_buffered
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  insert_buffer -net [get_nets "scan_in\[$chain\]"] \
+    -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name scan_in_input_$chain -net_name scan_in_buffered_$chain
 }
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H

@@ -6,10 +6,14 @@ design         = "design.json"
 related_clocks = [["clk", "aclk"]]
 patience       = 4
 
+# The flow's build folder; a run on another folder gives -D build=FOLDER.
+[vars]
+build = "build/eqm"
+
 [files]
-synth = "build/eqm/1_synth.v"
-odb   = "build/eqm/6_final.odb"
-gds   = "build/eqm/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : clock trees of clk and aclk, then timing repair
+# cts_tree.tcl : clock trees of clk and aclk
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] reports.tcl]
 read_db $build/3_place.odb
 set_flow_settings
 set_flow_layers
@@ -62,18 +61,10 @@ for {set stage 0} {$stage < 24} {incr stage} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Save
 # ----------------------------------------------------------------------------
-repair_clock_nets
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# The chains are stitched again along the built tree (scan_reorder.py)
+# before timing repair, so that no hold buffers go in for hops that change.
 detailed_placement
-check_placement -verbose
 global_connect
-
-write_db $build/4_cts.odb
-
-estimate_parasitics -placement
-report_clock_skew
-report_stage 4_cts 0
+write_db $build/4_1_tree.odb
