@@ -312,7 +312,11 @@ chains are stitched, every port gets a ``BUFx4_ASAP7_75t_L`` (``scan_en``,
 ``scan_mode`` and ``scan_in`` by ``insert_buffer``, since ``buffer_ports``
 skips inputs under case analysis and inputs whose only loads are scan pins),
 ties are split per load, ``repair_design`` fixes slew,
-capacitance and fanout, and the cells are legalized and mirrored.
+capacitance and fanout, and the cells are legalized and mirrored. Both modes
+hold ``scan_en`` constant, and repair leaves a constant net alone, so its
+case analysis is lifted during the repair: otherwise its 10,439 pins stay on
+one net through routing (run R05), which breaks the capacitance limit and
+burdens every tile of the detailed router.
 ``reports/place.txt`` gives the setup WNS and TNS at SS with the derates, the
 global route estimate by layer and the utilization over the L.
 
@@ -332,20 +336,16 @@ alone, so buffers at the ``aclk`` root bring its mean register arrival within
 (section 5), and setup and then hold (10 ps margin) are repaired at both
 corners.
 
-Global routing holds back capacity on each layer: 0.35 of M2, 0.30 of M3,
-0.25 of M4 and 0.15 of M5 to M7. At 0.25 on every layer (run R04) M2 was 47%
-full and the first pass of detailed routing left 34,844 markers, most of them
-end-of-line and spacing on M2 and M3. At 0.50 and 0.45 on M2 and M3 (run
-R05a) the queue table overflowed until 60 extra iterations, and the repair
-that followed stalled in the incremental maze router, and so did
-``repair_design`` at the present settings (run R05). The global routes are
-therefore saved without repair, and the setup and hold misses that they
-show (-67.9 ps at SS and -41.3 ps at FF in run R05) are left to a repair on
-the routed database. A first script for that repair was tried on a routed
-development database and failed: the detailed router routed every net
-again over the wires that were kept (704,796 markers after 30% of its first
-pass), with or without the global route guides of the unchanged nets, so it
-is not part of the flow. The kit's technology LEF has no
+Global routing holds back a quarter of every layer, and timing is repaired
+on the global routes (``repair_design``, then setup, then hold with a 10 ps
+margin) before the database is saved. Holding back more of the thin layers
+was tried twice. At 0.50 and 0.45 of M2 and M3 (run R05a) the queue table
+overflowed until 60 extra iterations, and at 0.35 and 0.30 (run R05) it
+reached capacity as well. In both, each repair move rerouted its nets in the
+incremental maze router for minutes, and the first pass of detailed routing
+of run R05 found as many markers as that of run R04 at 0.25. At 0.25 the
+repair took setup from -107.2 ps to +1.1 ps and hold to +10.0 ps (run R06).
+The kit's technology LEF has no
 antenna rules, so ``check_antennas`` after detailed routing has nothing to
 measure.
 

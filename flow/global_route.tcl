@@ -13,24 +13,29 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Capacity held back a layer. At 0.25 on every layer (run R04) M2 was 47%
-# full and M5 22%, and the first pass of detailed routing left 34,844
-# markers, most of them end-of-line and spacing on M2 and M3. At 0.50 on M2
-# and 0.45 on M3 (run R05a) the queue table overflowed until 60 extra
-# iterations, and timing repair then stalled in the incremental maze route.
-# The thin layers keep a third of their tracks, and the upper ones, which
-# were a third full or less, give theirs up.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+# A quarter of every layer is held back. Half of M2 and 0.45 of M3 (run
+# R05a), or 0.35 and 0.30 (run R05), left the queue table at capacity, and
+# each repair move then rerouted its nets in the incremental maze router
+# for minutes. At 0.35 the first pass of detailed routing found as many
+# markers as at 0.25 (runs R04 and R05).
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/5_1_grt_congestion.rpt
-global_connect
+estimate_parasitics -global_routing
 
-# No timing repair here. Each repair move reroutes its nets by the
-# incremental maze router, which on this design ran for over 20 minutes
-# without one finished move (runs R05a and R05).
+# A net that the router detours can break the slew limit, which timing
+# repair leaves alone.
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+# The repair's buffers and moves left three cells of the queue table one
+# track over (run R07), where the gated clock roots of the 64 queues cross.
+# The detailed router resolves that much, so the database is kept.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/5_1_grt_incremental.rpt
+global_connect
 
 write_db $build/5_1_grt.odb
 

@@ -26,7 +26,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Both modes hold scan_en constant, and repair leaves a constant net alone,
+# so its 10,439 pins stayed on one net through routing (run R05). The case
+# analysis is lifted while repair builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,15 @@ R02   1808b50  placement            +48.1 ps   0 ps       --         0         -
 R03a  fa918fd  clock tree, stopped  --         --         -319.8 ps  --        --      --         SRAMs on a wide net, aclk 187 ps early
 R03b  772402a  clock tree           -9.3 ps    -37.4 ps   -2.4 ps    --        --      8,531 um2  9,376 hold buffers, 59.38% over the L
 R04   8691377  detailed route       +1.7 ps    0 ps       --         0         34,844  --         global-route timing, ended in pass 2
+R05a  1cfd168  global route         -212.6 ps  --         --         0         --      8,154 um2  M2 0.50, M3 0.45; repair stalled
+R05   1cfd168  detailed route       -67.9 ps   -3195 ps   -41.3 ps   0         22,338  8,154 um2  no repair at global route; stopped at
+                                                                                                  80% of pass 1, as R04
+R06   1cfd168  global route         +1.1 ps    --         +10.0 ps   0         --      --         0.25 on every layer, repair finished
+R07   R07      global route         see R07    see R07    see R07    3 cells   --      8,448 um2  ``scan_en`` buffer tree
 ====  =======  ===================  =========  =========  =========  ========  ======  =========  ======================================
 
-R01 to R04 have records of their own in this folder. The DRC figure of R04
-is the router's own count after its first pass.
+R01 to R04 have records of their own in this folder, and R05 to R07 share
+``r05_chains_and_routing.rst``. The DRC figures are the router's own counts:
+R04 after its first pass, R05 at 80% of its first pass. Setup and hold of
+R05 to R07 are on the global routes. R05a to R06 were run on the flow of
+commit 1cfd168 with the global-route settings that their notes give.

@@ -18,12 +18,12 @@ M5 to M9 grid.
 ## Status
 
 The design is **not signed off**. RTL, testbench, constraints and the flow
-through the clock tree are at full size, the functional checks of the
-sign-off command pass, and CI passes. Global routing of the full design has
-no overflow, but detailed routing still had 34,844 markers after its first
-pass when the work stopped (run R04), so the GDS and the whole sign-off run are open. The RTL is frozen at commit `8691377`, with the
-outline below fixed in `flow/floorplan.tcl`. The figures come from the runs
-named in the table (see `runs/runs.rst` for their commits).
+through global routing are at full size, the functional checks of the
+sign-off command pass, and CI passes. No run has finished detailed routing
+yet, so there is no GDS, no whole sign-off run and no `signoff/pending`
+list. The RTL is frozen at commit `8691377`, with the outline below fixed in
+`flow/floorplan.tcl`. Each figure names its run; `runs/runs.rst` gives the
+commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,12 +38,15 @@ named in the table (see `runs/runs.rst` for their commits).
 | Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R01 |
 | Starting utilization over the L | 52% | 52.09% | R02 |
 | Outline | 1.6:1, northeast quarter notched | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
-| Setup WNS at SS, placed, ideal clocks | within 5% of the period (-58 ps) | +48.1 ps | R02 |
-| Setup WNS at SS after the clock tree | >= 0 ps | -9.3 ps (TNS -37.4 ps) | R03b |
-| Hold WNS at FF after the clock tree | >= 0 ps | -2.4 ps | R03b |
-| Global route overflow | 0 | 0 | R04 |
-| Setup WNS at SS, global route, after repair | >= 0 ps | +1.7 ps | R04 |
-| SLVT share | <= 28% of cells | 2.8% | R03b |
+| Setup WNS at SS, placed, ideal clocks | within 5% of the period (-58 ps) | +48.1 ps | R07 |
+| Setup WNS at SS after the clock tree | >= 0 ps | 0.0 ps | R07 |
+| Hold WNS at FF after the clock tree | >= 0 ps | +8.7 ps | R07 |
+| Global route overflow | 0 | 0 before repair, 3 cells of one track after it | R07 |
+| Setup WNS at SS, global route, after repair | >= 0 ps | +0.4 ps | R07 |
+| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 469.3 ps, 484.3 ps, missed | R07, after the tree, placement estimate |
+| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 171.4 ps, missed | R07, as above |
+| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 15.0 ps at SS, 1.7 ps at FF, missed at SS | R07, as above |
+| SLVT share | <= 28% of cells | 3.0% | R07 |
 | Setup and hold, extracted, both modes, SS and FF | >= 0 ps | open | |
 | Static IR drop | <= 3% per rail | open | |
 | DRC, LVS | clean | open | |
@@ -73,8 +76,9 @@ Other targets are listed in the following table.
 | `make fourstate` | Icarus four-state run, no unknown control output after reset |
 | `make scanshift` | Shift simulation through every scan chain |
 | `make model` | The two Murphi models of the linked-list protocol |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, each saving its database under `build/eqm/` |
-| `make signoff` | Every stage to GDS, then the whole sign-off run |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | Flow stages, each saving its database under `build/eqm/` |
+| `make own-checks` | Scan shift, SLVT share, clock targets and floorplan checks on the final layout |
+| `make signoff` | Every stage to GDS, the whole sign-off run and the own checks |
 
 ## Documents
 
@@ -86,16 +90,29 @@ Other targets are listed in the following table.
 
 ## Open items
 
-No whole sign-off run has been made, because no routed database exists yet,
-so `signoff/pending` is not written. The next work, in order:
+No run has finished detailed routing, so the GDS, the hand-off views, the
+whole sign-off run in both modes and `signoff/pending` are open. The next
+work, in order:
 
-- Order the scan chains by leaf clock net as well as by place. The clock
-  tree and global route add 11,435 hold buffers (runs R03 and R04), mostly on
-  scan hops between tree branches, and they crowd M2 and M3, where detailed
-  routing had 34,844 open markers after its first pass.
-- Finish routing, stream the GDS, and run `make signoff` in both modes at
-  SS, TT and FF, with the own scan shift, SLVT and clock reports on the
-  final layout.
+- Route run R07 in detail and judge its first pass. Runs R04 and R05
+  kept step marker for marker (22,535 and 22,338 at 80% of the first pass),
+  whatever the hold buffers and layer settings, and both carried `scan_en`
+  as one net of 10,439 pins; R07 is the first run with its buffer tree.
+- Stream the GDS, run `make signoff` (the whole sign-off and the own scan
+  shift, SLVT, clock and floorplan checks on the final layout), record the
+  figures in `runs/signoff.csv`, and list every miss in `signoff/pending`.
+- The clock trees of R07 miss three of the plan's targets after repair
+  (`scripts/clock_report.tcl` on `4_cts.odb`): mean insertion 469.3 ps for
+  `clk` and 484.3 ps for `aclk` at SS against 387.5 ps, register spread
+  171.4 ps against 116.3 ps, and `aclk` 15.0 ps from `clk` at SS. The
+  descriptor SRAMs are clocked 17 to 79 ps after the mean flop at SS, where
+  the plan wants them ahead.
+- R07 has 3,135 hold misses at FF after the tree against 2,741 in R05, 608
+  of them between -50 and -40 ps on data pins; the cause is not found yet.
+- The gated clock roots of the 64 queues cross the queue table at
+  y = 21 to 23 um, where global routing is at capacity (R05a to R07).
+- Timing repair after detailed routing has no working script: the detailed
+  router rerouted every net over the kept wires (`runs/r05_chains_and_routing.rst`).
 - The kit update ECO on the routed database, with its own sign-off
   configuration `eqm_eco`.
 - The port driver (BUFx4, 5 fF), the `scan_out` budget in function and the
