@@ -153,11 +153,26 @@ Mean ``clk`` insertion at SS, tree     344.7 ps    469.3 ps
 Setup WNS at SS, global route, repair  --          +0.4 ps
 =====================================  ==========  ==========
 
-The trees of R07 came out 125 ps deeper than those of R05 (118 delay
-buffers against 87 at about the same count of tree buffers), and the
-descriptor SRAMs are clocked at 487 to 548 ps at SS, after the mean flop.
+The trees of R07 came out 125 ps deeper than those of R05. The builder's
+latency balancing of ``clk`` inserted 115 delay buffers against 84, and left
+``clk`` 318 ps behind ``aclk`` against 187 ps, so one branch of the new
+placement is longer and every other branch was padded to it:
+
+.. code-block:: text
+
+   R05   [INFO CTS-0036]  inserted 84 delay buffers
+   R07   [INFO CTS-0036]  inserted 115 delay buffers
+
+The
+latest sink of ``clk`` at SS is the clock pin of a descriptor SRAM
+(``u_store.g_bank[0].u_desc.u_sram/clk``, 518 ps midway between early and
+late), so the macro branch is the long one: the descriptor SRAMs are clocked
+at 487 to 548 ps at SS, after the mean flop, where the plan wants them
+ahead, against 303 to 357 ps in R05. Hanging the SRAMs on the register tree
+after it is built, at an early tap, as the plan states, removes them from
+the balancing; R03a did so at a wrong tap, and this is the next change.
 ``scripts/hold_profile.tcl`` puts 608 of the 3,133 hold misses between -50
-and -40 ps, on data pins. Neither cause has been found yet. The clock
+and -40 ps, on data pins, and their cause has not been found yet. The clock
 report fails the plan's insertion, spread and balance targets on this tree
 (``scripts/clock_report.tcl`` on ``4_1_tree.odb`` and ``4_cts.odb``).
 
@@ -172,4 +187,14 @@ cross (x = 73 to 104 um, y = 21 to 23 um), and stopped the stage:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The incremental route now takes ``-allow_congestion``, and the stage was run
-again.
+again. The repair took setup from -75.9 ps to +0.4 ps and put in 248 hold
+buffers, and after the incremental route and legalization the stage read
+(``reports/5_1_grt.txt``):
+
+.. code-block:: text
+
+   standard cells        56954 (taps and fill aside)
+   utilization over L    59.23 %
+   setup WNS (SS)        -0.8 ps
+   setup TNS (SS)        -1.1 ps
+   hold WNS (FF)         -24.8 ps

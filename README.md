@@ -9,11 +9,12 @@ and interrupts, and an AXI4-Lite slave on a divided clock reaches thresholds,
 masks and status. The block is implemented flat on ASAP7 for 860.16 MHz at
 SS (0.63 V, 100 C) with 5% on-chip variation, in an L-shaped outline.
 
-![Placed design](runs/eqm_place.png)
+![Design after the clock tree](runs/eqm_cts.png)
 
-The picture shows the placed design of run R02: the L, the descriptor SRAMs
+The picture shows run R07 after the clock tree: the L, the descriptor SRAMs
 along the north edge of the west arm, the link SRAMs under the notch, and the
-M5 to M9 grid.
+M5 to M9 grid. Cells crowd the west strip of producers 8 to 11 and a band
+along the consumer edge, where global routing is at capacity.
 
 ## Status
 
@@ -42,7 +43,8 @@ commit of each run.
 | Setup WNS at SS after the clock tree | >= 0 ps | 0.0 ps | R07 |
 | Hold WNS at FF after the clock tree | >= 0 ps | +8.7 ps | R07 |
 | Global route overflow | 0 | 0 before repair, 3 cells of one track after it | R07 |
-| Setup WNS at SS, global route, after repair | >= 0 ps | +0.4 ps | R07 |
+| Setup WNS at SS, global route, after repair | >= 0 ps | -0.8 ps (TNS -1.1 ps), missed | R07 |
+| Hold WNS at FF, global route, after repair | >= 0 ps | -24.8 ps, missed | R07 |
 | Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 469.3 ps, 484.3 ps, missed | R07, after the tree, placement estimate |
 | Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 171.4 ps, missed | R07, as above |
 | `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 15.0 ps at SS, 1.7 ps at FF, missed at SS | R07, as above |
@@ -106,7 +108,10 @@ work, in order:
   `clk` and 484.3 ps for `aclk` at SS against 387.5 ps, register spread
   171.4 ps against 116.3 ps, and `aclk` 15.0 ps from `clk` at SS. The
   descriptor SRAMs are clocked 17 to 79 ps after the mean flop at SS, where
-  the plan wants them ahead.
+  the plan wants them ahead. Their macro branch is the longest of the tree,
+  and the builder's latency balancing padded every register branch to it
+  (115 delay buffers against 84 in R05); the SRAMs are to be hung on the
+  register tree after it is built, at an early tap, as the plan states.
 - R07 has 3,135 hold misses at FF after the tree against 2,741 in R05, 608
   of them between -50 and -40 ps on data pins; the cause is not found yet.
 - The gated clock roots of the 64 queues cross the queue table at
