@@ -327,9 +327,14 @@ Signals route on M2 to M7 (M1 for pin access) and clocks on M4 to M7.
 
 The clock tree stage builds the trees of ``clk`` and ``aclk`` with
 ``BUFx4``, ``BUFx8`` and ``BUFx12`` and balanced levels, so that gated
-branches keep the depth of free ones. The SRAMs stay on the macro branch that
-the builder gives them, which clocks them ahead of the mean flop, as their
-55 ps of hold wants. The clock wires are estimated on M5. The SDC is read
+branches keep the depth of free ones. The SRAM clock pins are left out of
+the build, because on the builder's macro branch the descriptor SRAMs became
+the longest branch and every register branch was padded to them (run R07,
+469 ps of mean insertion at SS). Each SRAM then takes a ``BUFx4`` beside its
+clock pin, fed from the nearest net of a free ``clk`` branch that arrives 80
+to 150 ps ahead of the mean flop at SS, which gave 342 ps of insertion, 82 ps
+of register spread and SRAM clocks of 323 to 367 ps on the same placement
+(run R08). The clock wires are estimated on M5. The SDC is read
 again with ``::clock_tree_built`` set to 1. The builder balances each clock
 alone, so buffers at the ``aclk`` root bring its mean register arrival within
 10 ps of that of ``clk``. The chains are then stitched again along the trees

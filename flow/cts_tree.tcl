@@ -11,11 +11,19 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# The SRAMs stay on the tree, where the builder gives them a macro branch.
-# On the full design their clock arrived 0 to 95 ps ahead of the mean flop
-# at SS, which is the early tap that their 55 ps of hold wants. Joining them
-# to a register-tree net after the build put all four descriptor SRAMs on
-# one wide net and clocked them 350 ps late (run R03).
+# The SRAM clock pins leave the net before the build and are hung on the
+# register tree after it. On the builder's macro branch the descriptor
+# SRAMs became the longest branch, and its latency balancing padded every
+# register branch to them (run R07, 469 ps mean insertion at SS).
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -30,13 +38,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# aclk insertion delay
-# ----------------------------------------------------------------------------
-# The builder balances each clock on its own, and the small aclk tree came
-# out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
-# front end into the register file. Buffers at the aclk root bring its mean
-# register arrival up to that of clk.
+# Mean register arrival of one clock
 proc mean_arrival {clock} {
   set sum 0.0
   set count 0
@@ -49,6 +51,85 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+# Each SRAM takes a buffer of its own beside its clock pin, fed from the
+# nearest net of a free clk branch that arrives 80 to 150 ps ahead of the
+# mean flop at SS, so that the SRAM is clocked about with the flops that
+# drive it. A net behind a clock gate never serves.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc free_clk_branch {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set source [net_driver $net]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} { return 0 }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
+set target [mean_arrival clk]
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [net_driver $net]
+  if {$source eq ""} continue
+  set cell [$source getInst]
+  if {![string match BUF* [[$cell getMaster] getName]] || ![free_clk_branch $net]} continue
+  set arrival [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
+  if {$arrival < $target - 150.0 || $arrival > $target - 80.0} continue
+  lappend taps [list $net {*}[$cell getLocation] $arrival]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach sram $srams {
+  set box [[$sram findITerm clk] getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tap for [$sram getName]"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm Y] connect $sram_net
+  [$sram findITerm clk] connect $sram_net
+  $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock tap: %s on %s at %.1f ps, %.1f um away" [$sram getName] \
+    [[lindex $best 0] getName] [lindex $best 3] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# aclk insertion delay
+# ----------------------------------------------------------------------------
+# The builder balances each clock on its own, and the small aclk tree came
+# out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
+# front end into the register file. Buffers at the aclk root bring its mean
+# register arrival up to that of clk.
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
 for {set stage 0} {$stage < 24} {incr stage} {

@@ -198,3 +198,31 @@ buffers, and after the incremental route and legalization the stage read
    setup WNS (SS)        -0.8 ps
    setup TNS (SS)        -1.1 ps
    hold WNS (FF)         -24.8 ps
+
+7. R08: SRAMs hung on the register tree (tree stage only)
+=========================================================
+
+``flow/cts_tree.tcl`` now disconnects the eight SRAM clock pins before the
+build and hangs each one on a buffer of its own beside its pin, fed from the
+nearest net of a free ``clk`` branch that arrives 80 to 150 ps ahead of the
+mean flop at SS. Nets behind a clock gate are never taps. On the placed
+database of R07 the tree stage then gave the following figures
+(``scripts/clock_report.tcl`` on ``4_1_tree.odb``, placement estimate).
+
+=====================================  ==========  ==========
+Figure (SS unless marked)              R07         R08
+=====================================  ==========  ==========
+Delay buffers of latency balancing     115         87
+Mean ``clk`` insertion                 469.3 ps    342.0 ps
+``clk`` register spread                171.4 ps    82.1 ps
+``clk`` register spread, FF            115.1 ps    51.5 ps
+``aclk`` mean against ``clk`` mean     15.0 ps     3.4 ps
+SRAM clock arrivals                    420 to     323 to
+                                       548 ps      367 ps
+Clock report                           fail        pass
+=====================================  ==========  ==========
+
+The taps lie 45 to 71 um from the SRAM pins, because no free branch near the
+macros arrives early enough, so two link SRAMs are still clocked 25 ps after
+the mean flop. R08 stopped at the tree stage; its repair, routing and hold
+figures are open.

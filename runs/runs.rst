@@ -24,6 +24,7 @@ R05   1cfd168  detailed route       -67.9 ps   -3195 ps   -41.3 ps   0         2
 R06   1cfd168  global route         +1.1 ps    --         +10.0 ps   0         --      --         0.25 on every layer, repair finished
 R07   34596f2  global route         -0.8 ps    -1.1 ps    -24.8 ps   3 cells   --      8,499 um2  ``scan_en`` buffer tree, repair at
                                                                                                   global route
+R08   R08      clock tree built     --         --         --         --        --      --         SRAMs hung after the build; no repair
 ====  =======  ===================  =========  =========  =========  ========  ======  =========  ======================================
 
 R01 to R04 have records of their own in this folder, and R05 to R07 share

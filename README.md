@@ -110,8 +110,10 @@ work, in order:
   descriptor SRAMs are clocked 17 to 79 ps after the mean flop at SS, where
   the plan wants them ahead. Their macro branch is the longest of the tree,
   and the builder's latency balancing padded every register branch to it
-  (115 delay buffers against 84 in R05); the SRAMs are to be hung on the
-  register tree after it is built, at an early tap, as the plan states.
+  (115 delay buffers against 84 in R05). The clock-tree stage now hangs the
+  SRAMs on the register tree after it is built, and on R07's placement the
+  built tree meets all three targets (R08: 342.0 ps, 82.1 ps, 3.4 ps), but
+  R08 has not been repaired or routed yet.
 - R07 has 3,135 hold misses at FF after the tree against 2,741 in R05, 608
   of them between -50 and -40 ps on data pins; the cause is not found yet.
 - The gated clock roots of the 64 queues cross the queue table at
