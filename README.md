@@ -114,8 +114,9 @@ work, in order:
   SRAMs on the register tree after it is built, and on R07's placement the
   built tree meets all three targets (R08: 342.0 ps, 82.1 ps, 3.4 ps), but
   R08 has not been repaired or routed yet.
-- R07 has 3,135 hold misses at FF after the tree against 2,741 in R05, 608
-  of them between -50 and -40 ps on data pins; the cause is not found yet.
+- R07 has 3,133 hold misses at FF after the tree against 2,741 in R05, 608
+  of them between -50 and -40 ps on data pins. They came from the padded
+  tree: the R08 tree has 2,897, of which 6 in that range.
 - The gated clock roots of the 64 queues cross the queue table at
   y = 21 to 23 um, where global routing is at capacity (R05a to R07).
 - Timing repair after detailed routing has no working script: the detailed
