@@ -217,8 +217,7 @@ Mean ``clk`` insertion                 469.3 ps    342.0 ps
 ``clk`` register spread                171.4 ps    82.1 ps
 ``clk`` register spread, FF            115.1 ps    51.5 ps
 ``aclk`` mean against ``clk`` mean     15.0 ps     3.4 ps
-SRAM clock arrivals                    420 to     323 to
-                                       548 ps      367 ps
+SRAM clock arrivals                    420-548 ps  323-367 ps
 Clock report                           fail        pass
 Hold endpoints before repair (FF)      3,133       2,897
 Of them between -50 and -40 ps         608         6
