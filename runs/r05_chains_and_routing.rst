@@ -228,4 +228,42 @@ macros arrives early enough, so two link SRAMs are still clocked 25 ps after
 the mean flop. The 608 deep hold misses of R07 came from
 the padded tree and are gone. The hold figures are from
 ``scripts/hold_profile.tcl`` after ``flow/scan_reorder.py`` on the same tree.
-R08 is being repaired and routed on the committed flow.
+On the committed flow (commit 67185cf) the repair after the tree of R08
+gave setup +0.3 ps at SS and hold +9.9 ps at FF with 5,034 hold buffers
+(7,144 in R07), 54,154 standard cells and 58.20% over the L
+(``reports/4_cts.txt``).
+
+8. Detailed routing of R07, and R08 at global route
+===================================================
+
+The first pass of detailed routing of R07 took 55 min 40 s on 8 threads
+(21 GB at its peak) and ended with more markers than R04, so the buffer tree
+of ``scan_en`` did not ease the router either:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40201.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       77   1156      0   3175      0   1573      0    515      0    248      0     29
+   Recheck             14   3856      0   2670      0    940      0    353      0     69      0      7
+   Short                0   3568    164   1297     27   1037     61    271     20    210      5     13
+   eolKeepOut           0   9870      0   1871      0   2177      0    369      0    105      0     12
+
+As in R04, the end-of-line keep-outs and shorts on M2 lead, which points at
+pin access among densely placed cells (the west strip and the band along the
+consumer edge in the layout picture) rather than at any one net. R07 was
+stopped there; lowering the local density of placement is the next change
+to judge at the first pass.
+
+R08 (commit 67185cf) then reached global route with repair in 538 s, with no
+overflow before or after the incremental route (``reports/5_1_grt.txt``):
+
+.. code-block:: text
+
+   standard cells        54559 (taps and fill aside)
+   utilization over L    58.36 %
+   setup WNS (SS)        0.8 ps
+   setup TNS (SS)        0.0 ps
+   hold WNS (FF)         1.7 ps
+
+R08 was not routed in detail.

@@ -22,13 +22,14 @@ R05a  1cfd168  global route         -212.6 ps  --         --         0         -
 R05   1cfd168  detailed route       -67.9 ps   -3195 ps   -41.3 ps   0         22,338  8,154 um2  no repair at global route; stopped at
                                                                                                   80% of pass 1, as R04
 R06   1cfd168  global route         +1.1 ps    --         +10.0 ps   0         --      --         0.25 on every layer, repair finished
-R07   34596f2  global route         -0.8 ps    -1.1 ps    -24.8 ps   3 cells   --      8,499 um2  ``scan_en`` buffer tree, repair at
-                                                                                                  global route
-R08   R08      clock tree built     --         --         --         --        --      --         SRAMs hung after the build; no repair
+R07   34596f2  detailed route       -0.8 ps    -1.1 ps    -24.8 ps   3 cells   40,201  8,499 um2  ``scan_en`` buffer tree; stopped after
+                                                                                                  pass 1
+R08   67185cf  global route         +0.8 ps    0 ps       +1.7 ps    0         --      8,311 um2  SRAMs hung after the build, 5,034 hold
+                                                                                                  buffers at the tree
 ====  =======  ===================  =========  =========  =========  ========  ======  =========  ======================================
 
 R01 to R04 have records of their own in this folder, and R05 to R07 share
 ``r05_chains_and_routing.rst``. The DRC figures are the router's own counts:
-R04 after its first pass, R05 at 80% of its first pass. Setup and hold of
+R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of
 commit 1cfd168 with the global-route settings that their notes give.

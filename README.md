@@ -20,11 +20,13 @@ along the consumer edge, where global routing is at capacity.
 
 The design is **not signed off**. RTL, testbench, constraints and the flow
 through global routing are at full size, the functional checks of the
-sign-off command pass, and CI passes. No run has finished detailed routing
-yet, so there is no GDS, no whole sign-off run and no `signoff/pending`
-list. The RTL is frozen at commit `8691377`, with the outline below fixed in
-`flow/floorplan.tcl`. Each figure names its run; `runs/runs.rst` gives the
-commit of each run.
+sign-off command pass, and CI passes (clean clone at commit `6e89ef6`). No
+run has finished detailed routing, so there is no GDS, no whole sign-off run
+and no `signoff/pending` list. The best database is run R08 (commit
+`67185cf`) at global route: no overflow, setup +0.8 ps at SS and hold +1.7 ps
+at FF on the global routes. The RTL is frozen at commit `8691377`, with the
+outline below fixed in `flow/floorplan.tcl`. Each figure names its run;
+`runs/runs.rst` gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,15 +42,16 @@ commit of each run.
 | Starting utilization over the L | 52% | 52.09% | R02 |
 | Outline | 1.6:1, northeast quarter notched | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
 | Setup WNS at SS, placed, ideal clocks | within 5% of the period (-58 ps) | +48.1 ps | R07 |
-| Setup WNS at SS after the clock tree | >= 0 ps | 0.0 ps | R07 |
-| Hold WNS at FF after the clock tree | >= 0 ps | +8.7 ps | R07 |
-| Global route overflow | 0 | 0 before repair, 3 cells of one track after it | R07 |
-| Setup WNS at SS, global route, after repair | >= 0 ps | -0.8 ps (TNS -1.1 ps), missed | R07 |
-| Hold WNS at FF, global route, after repair | >= 0 ps | -24.8 ps, missed | R07 |
-| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 469.3 ps, 484.3 ps, missed | R07, after the tree, placement estimate |
-| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 171.4 ps, missed | R07, as above |
-| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 15.0 ps at SS, 1.7 ps at FF, missed at SS | R07, as above |
-| SLVT share | <= 28% of cells | 3.0% | R07 |
+| Setup WNS at SS after the clock tree | >= 0 ps | +0.3 ps | R08 |
+| Hold WNS at FF after the clock tree | >= 0 ps | +9.9 ps | R08 |
+| Global route overflow | 0 | 0 | R08 |
+| Setup WNS at SS, global route, after repair | >= 0 ps | +0.8 ps | R08 |
+| Hold WNS at FF, global route, after repair | >= 0 ps | +1.7 ps | R08 |
+| Detailed route markers after the first pass | 0 at the end | 40,201 (stopped) | R07 |
+| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 342.0 ps, 338.6 ps | R08, built tree, placement estimate |
+| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 82.1 ps | R08, as above |
+| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 3.4 ps at SS, 6.1 ps at FF | R08, as above |
+| SLVT share | <= 28% of cells | 3.1% | R08, global route |
 | Setup and hold, extracted, both modes, SS and FF | >= 0 ps | open | |
 | Static IR drop | <= 3% per rail | open | |
 | DRC, LVS | clean | open | |
@@ -96,31 +99,28 @@ No run has finished detailed routing, so the GDS, the hand-off views, the
 whole sign-off run in both modes and `signoff/pending` are open. The next
 work, in order:
 
-- Route run R07 in detail and judge its first pass. Runs R04 and R05
-  kept step marker for marker (22,535 and 22,338 at 80% of the first pass),
-  whatever the hold buffers and layer settings, and both carried `scan_en`
-  as one net of 10,439 pins; R07 is the first run with its buffer tree.
+- Detailed routing. The first pass leaves 34,844 (R04) to 40,201 (R07)
+  markers in about an hour on 8 threads, led by end-of-line keep-outs and
+  shorts on M2, whatever the hold buffers, the layer settings of global
+  routing or the `scan_en` buffer tree; R04's later passes fell only to about
+  6,000 in three more hours. This points at pin access among densely placed
+  cells (the west strip and the band along the consumer edge in the
+  picture). The next change is a lower local placement density, judged on
+  R08's netlist at the first pass.
 - Stream the GDS, run `make signoff` (the whole sign-off and the own scan
   shift, SLVT, clock and floorplan checks on the final layout), record the
   figures in `runs/signoff.csv`, and list every miss in `signoff/pending`.
-- The clock trees of R07 miss three of the plan's targets after repair
-  (`scripts/clock_report.tcl` on `4_cts.odb`): mean insertion 469.3 ps for
-  `clk` and 484.3 ps for `aclk` at SS against 387.5 ps, register spread
-  171.4 ps against 116.3 ps, and `aclk` 15.0 ps from `clk` at SS. The
-  descriptor SRAMs are clocked 17 to 79 ps after the mean flop at SS, where
-  the plan wants them ahead. Their macro branch is the longest of the tree,
-  and the builder's latency balancing padded every register branch to it
-  (115 delay buffers against 84 in R05). The clock-tree stage now hangs the
-  SRAMs on the register tree after it is built, and on R07's placement the
-  built tree meets all three targets (R08: 342.0 ps, 82.1 ps, 3.4 ps), but
-  R08 has not been repaired or routed yet.
-- R07 has 3,133 hold misses at FF after the tree against 2,741 in R05, 608
-  of them between -50 and -40 ps on data pins. They came from the padded
-  tree: the R08 tree has 2,897, of which 6 in that range.
+- The clock targets of the plan are met on R08's built tree (342.0 ps mean
+  insertion, 82.1 ps spread, `aclk` 3.4 ps from `clk` at SS, placement
+  estimate) and are still to be measured on the final layout. Two link SRAMs
+  are clocked 25 ps after the mean flop, where the plan wants them ahead,
+  because no early tap lies within 45 um of them.
 - The gated clock roots of the 64 queues cross the queue table at
   y = 21 to 23 um, where global routing is at capacity (R05a to R07).
 - Timing repair after detailed routing has no working script: the detailed
   router rerouted every net over the kept wires (`runs/r05_chains_and_routing.rst`).
+  Timing is therefore repaired at global route, where the incremental maze
+  router stalls unless every layer keeps three quarters of its tracks.
 - The kit update ECO on the routed database, with its own sign-off
   configuration `eqm_eco`.
 - The port driver (BUFx4, 5 fF), the `scan_out` budget in function and the
