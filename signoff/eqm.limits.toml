@@ -88,3 +88,8 @@ max    = 6
 [[goal]]
 figure = "bench_batch_cycles_per_event" # cycles per event, one batch from one queue
 max    = 2.0
+
+# outline, fixed at RTL freeze: the L's bounding box, 217.728 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29629
