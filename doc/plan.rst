@@ -329,6 +329,39 @@ consumer, reads the table 64 ways, reserves and writes the merged count needs
 about 1,390 ps with LVT cells at SS. The tail update E2 has about 200 ps of
 slack alone, and the merged count write must not take it away.
 
+7.5 Margins
+-----------
+
+The frozen design is handed off with margins for the kit update ECO and for
+the cluster's flat timing. They come from the moves measured between the
+flow's estimates, the routed extraction and the ECO, which the following
+table lists.
+
+==========================================  ==========  ==========  ===========================
+Move                                        Setup, SS   Hold, FF    Runs
+==========================================  ==========  ==========  ===========================
+Global route to routed extraction           -9.3 ps     -33.7 ps    R10
+Routed frozen design to the kit update RC   -32.3 ps    -3.5 ps     R13 to E13 (hold SS: -7.5)
+Placement estimate to routed slew           +16%        --          R12, ``scan_en`` leaves
+Routed slew to the kit update RC            +16%        --          R13 to E13, worst net
+Routed clock pin slew to the kit update RC  +12%        --          R13 to E13, at TT
+==========================================  ==========  ==========  ===========================
+
+The flow therefore repairs setup with a margin of 40 ps after the clock tree
+and 35 ps after global routing, and with 30 ps on the routed extraction, so
+that the kit update's 32 ps leave the ECO close to zero before its own
+repair. Hold is repaired with 10 ps after the tree and after global routing
+and again on the routed extraction, which covers the kit update's 7.5 ps.
+Hold at the global route says little about the routed hold, because the
+routed clock wires move it by up to 34 ps, so the routed repair carries it.
+
+The targets after routing are setup of at least +30 ps at SS and hold of at
+least +8 ps in every mode and corner. Slew is planned, not repaired. The
+``scan_en`` tree is sized on the placement estimate for at most
+320 / (1.16 x 1.16) = 238 ps at its loads, and every clock pin is built for at
+most 60 / 1.12 = 53 ps at TT once routed, so that neither needs a repair
+after routing, in the frozen design or in the ECO.
+
 8. Sign-off
 ===========
 

@@ -17,10 +17,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The setup margins of the tree and global route stages are derived in the
+# plan (section 7.5). Global route read about 9 ps better than the routed
+# extraction, and the kit update took another 32 ps.
 repair_clock_nets
 repair_design
-repair_timing -setup -setup_margin 0
-repair_hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin 40
+repair_hold -setup_margin 40 -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect

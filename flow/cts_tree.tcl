@@ -31,37 +31,119 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -balance_levels
 set_propagated_clock [all_clocks]
 
-# Gated groups
-# The builder buffers the group behind every clock gate with BUFx12, down to
-# groups of three registers in 2 um. The 64 queues' groups share their
-# bit-slice columns, so these buffers stacked up to 84 in 58 um2 of the
-# queue table and led the detailed router's markers (run R09). Each drives
-# one short net, so BUFx4 (span under 30 um, at most 12 loads) and BUFx8
-# (under 60 um) serve, and the long queue-tail roots stay BUFx12.
-set dbu [$block getDbUnitsPerMicron]
-set buffer_small  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffer_medium [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
-  set net [[$inst findITerm Y] getNet]
-  if {[string first . [$net getName]] < 0} continue
-  set xs {}
-  set ys {}
+# ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+# The builder leaves the ten to sixteen registers of a queue or buffer row
+# on one leaf, however far apart they are placed, and sizes every gated
+# leaf BUFx12, which stacked up in the queue table (run R09). On R13 the
+# routed clock pin slew at TT followed the leaf's half perimeter with its
+# driver: under 42 ps up to 30 um for BUFx4 and up to 40 um for BUFx8,
+# under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
+# therefore sized by that span, and one over 60 um is split in two, the
+# far half on a new buffer fed from the same net.
+proc leaf_sinks {net} {
+  set driver ""
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [list $driver $sinks]
+}
+
+proc leaf_span {driver sinks} {
+  lassign [[$driver getInst] getLocation] x y
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span < 30 && [llength $xs] <= 12} {
-    $inst swapMaster $buffer_small
-  } elseif {$span < 60} {
-    $inst swapMaster $buffer_medium
-  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
+
+proc split_far_half {block driver sinks suffix} {
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set ordered {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ordered [list $iterm [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y]
+  }
+  set ordered [lsort -real -index 1 $ordered]
+  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set name [$buffer getName]_$suffix
+  set split [odb::dbInst_create $block [$buffer getMaster] $name]
+  set net [odb::dbNet_create $block [[$driver getNet] getName]_$suffix]
+  $net setSigType CLOCK
+  [$split findITerm A] connect [[$buffer findITerm A] getNet]
+  [$split findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $split setPlacementStatus PLACED
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_masters [dict create]
+foreach size {4 8 12} {
+  dict set leaf_masters $size [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+}
+set splits 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf [leaf_sinks $net]
+    if {$leaf eq {}} continue
+    lassign $leaf driver sinks
+    if {[leaf_span $driver $sinks] > 60 && [llength $sinks] > 1} {
+      [$driver getInst] swapMaster [dict get $leaf_masters 12]
+      split_far_half $block $driver $sinks far$pass
+      incr split_count
+    }
+  }
+  incr splits $split_count
+  if {$split_count == 0} break
+}
+set sizes [dict create 4 0 8 0 12 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf [leaf_sinks $net]
+  if {$leaf eq {}} continue
+  lassign $leaf driver sinks
+  set span [leaf_span $driver $sinks]
+  if {$span <= 25 && [llength $sinks] <= 12} {
+    set size 4
+  } elseif {$span <= 40} {
+    set size 8
+  } else {
+    set size 12
+  }
+  [$driver getInst] swapMaster [dict get $leaf_masters $size]
+  dict incr sizes $size
+}
+puts [format "clock leaves: %d split, %d BUFx4, %d BUFx8, %d BUFx12" $splits \
+  [dict get $sizes 4] [dict get $sizes 8] [dict get $sizes 12]]
 
 # Only the trunks of clk and aclk keep the builder's double spacing. The
 # roots of the 511 gated groups had it too, and the 64 queue-tail roots
@@ -97,10 +179,14 @@ proc mean_arrival {clock} {
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM takes a buffer of its own beside its clock pin, fed from the
-# nearest net of a free clk branch that arrives 80 to 150 ps ahead of the
-# mean flop at SS, so that the SRAM is clocked about with the flops that
-# drive it. A net behind a clock gate never serves.
+# Each SRAM takes a BUFx12 of its own beside the driver of a free clk
+# branch net, and the buffer drives the wire to the clock pin, so that the
+# branch's own sinks see no long stub. A net behind a clock gate never
+# serves. A BUFx4 at the pin, fed from a net 80 to 150 ps ahead of the mean
+# flop, left one descriptor SRAM 1.9 ps after the mean once routed (run
+# R13), since the wire of up to 78 um to the pin came on top. The nearest
+# net is therefore taken whose tap puts the SRAM pin 60 to 140 ps ahead of
+# the mean register arrival at SS on the placement estimate.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -129,37 +215,43 @@ foreach net [$block getNets] {
   set cell [$source getInst]
   if {![string match BUF* [[$cell getMaster] getName]] || ![free_clk_branch $net]} continue
   set arrival [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
-  if {$arrival < $target - 150.0 || $arrival > $target - 80.0} continue
+  if {$arrival < $target - 260.0 || $arrival > $target - 100.0} continue
   lappend taps [list $net {*}[$cell getLocation] $arrival]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach sram $srams {
   set box [[$sram findITerm clk] getBBox]
-  set best ""
-  set best_distance 1e18
+  set ordered {}
   foreach tap $taps {
     lassign $tap net x y arrival
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $tap
-    }
-  }
-  if {$best eq ""} {
-    error "no clock tap for [$sram getName]"
+    lappend ordered [list {*}$tap [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
   }
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set sram_net [odb::dbNet_create $block sram_clock_net_$index]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
   [$buffer findITerm Y] connect $sram_net
   [$sram findITerm clk] connect $sram_net
-  $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  puts [format "sram clock tap: %s on %s at %.1f ps, %.1f um away" [$sram getName] \
-    [[lindex $best 0] getName] [lindex $best 3] [expr {$best_distance / double($dbu)}]]
+  set placed 0
+  foreach tap [lsort -real -index 4 $ordered] {
+    lassign $tap net x y arrival distance
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    set lead [expr {$target - [get_property [get_pins [$sram getName]/clk] arrival_max_rise]}]
+    if {$lead >= 60.0 && $lead <= 140.0} {
+      set placed 1
+      break
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if {!$placed} {
+    error "no clock tap puts [$sram getName] 60 to 140 ps ahead of the registers"
+  }
+  puts [format "sram clock tap: %s on %s at %.1f ps, %.1f um away, pin %.1f ps ahead" \
+    [$sram getName] [$net getName] $arrival [expr {$distance / double($dbu)}] $lead]
   incr index
 }
 global_connect

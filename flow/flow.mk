@@ -81,7 +81,7 @@ $(EQM_BUILD)/stamps/3_2_chains: eqm-force $(EQM_BUILD)/3_1_global.odb
 	$(call eqm_stamp,$(EQM_BUILD)/3_1_global.odb flow/scan_stitch.py,)
 
 $(EQM_BUILD)/stamps/3_3_detail: eqm-force $(EQM_BUILD)/3_2_chains.odb
-	$(call eqm_stamp,$(EQM_BUILD)/3_2_chains.odb $(STAGE_COMMON) flow/place_detail.tcl,)
+	$(call eqm_stamp,$(EQM_BUILD)/3_2_chains.odb $(STAGE_COMMON) flow/fanout_tree.tcl flow/place_detail.tcl,)
 
 $(EQM_BUILD)/stamps/4_1_tree: eqm-force $(EQM_BUILD)/3_place.odb
 	$(call eqm_stamp,$(EQM_BUILD)/3_place.odb $(STAGE_COMMON) flow/cts_tree.tcl,)

@@ -27,8 +27,8 @@ estimate_parasitics -global_routing
 # A net that the router detours can break the slew limit, which timing
 # repair leaves alone.
 repair_design
-repair_timing -setup -setup_margin 0
-repair_hold -hold_margin 10
+repair_timing -setup -setup_margin 35
+repair_hold -setup_margin 35 -hold_margin 10
 global_route -start_incremental
 detailed_placement
 # The repair's buffers and moves left three cells of the queue table one

@@ -28,12 +28,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
-# Both modes hold scan_en constant, and repair leaves a constant net alone,
-# so its 10,439 pins stayed on one net through routing (run R05). The case
-# analysis is lifted while repair builds its buffer tree.
-unset_case_analysis [get_ports scan_en]
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+# Both modes hold scan_en constant, so the resizer leaves its 10,950 pins
+# alone. Its own buffer tree, built with the case analysis lifted, left
+# leaves of 68 pins whose routed slew broke the limit at FF (run R13). The
+# tree is planned here instead, with leaves bounded in fanout and span, and
+# the resizer may not touch it later.
+source [file join [file dirname [info script]] fanout_tree.tcl]
+set block [ord::get_db_block]
+set scan_input [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
+set scan_net [[[$scan_input getInst] findITerm Y] getNet]
+set scan_tree_nets [build_fanout_tree $scan_net scan_en_tree {
+  {BUFx4f_ASAP7_75t_L  20  40}
+  {BUFx8_ASAP7_75t_L   12 150}
+  {BUFx12f_ASAP7_75t_L  8 400}
+  {BUFx12f_ASAP7_75t_L  8 400}
+}]
+foreach net $scan_tree_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+estimate_parasitics -placement
+
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -51,3 +74,4 @@ write_db $build/3_place.odb
 source [file join [file dirname [info script]] reports.tcl]
 estimate_parasitics -placement
 report_stage place
+report_tree_slew scan_en_tree $scan_tree_nets
