@@ -54,7 +54,7 @@ define eqm_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route route-repair final views ci-place eqm-clean eqm-force
+.PHONY: synth floorplan place cts grt route route-repair final ci-place eqm-clean eqm-force
 eqm-force:
 
 # ----------------------------------------------------------------------------
@@ -216,16 +216,6 @@ $(EQM_BUILD)/6_final.odb: $(EQM_BUILD)/stamps/6_final
 
 $(EQM_BUILD)/6_final.gds: $(EQM_BUILD)/6_final.odb
 	$(call eqm_run,$(KLAYOUT) -zz -rd def=$(EQM_BUILD)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -r flow/stream_gds.py,6_gds)
-
-# ----------------------------------------------------------------------------
-# Hand-off views: LEF and Liberty of each corner, beside the GDS, DEF,
-# netlist and SPEF of the final stage
-# ----------------------------------------------------------------------------
-views: $(EQM_BUILD)/6_final.gds
-	$(call eqm_run,VIEW_CORNER=TT $(EQM_OPENROAD) flow/views.tcl,7_views_tt)
-	$(call eqm_run,VIEW_CORNER=SS $(EQM_OPENROAD) flow/views.tcl,7_views_ss)
-	$(call eqm_run,VIEW_CORNER=FF $(EQM_OPENROAD) flow/views.tcl,7_views_ff)
-	@ls $(EQM_BUILD)/views $(EQM_BUILD)/6_final.*
 
 # ----------------------------------------------------------------------------
 # CI: through global placement, with scan chains, then legal placement

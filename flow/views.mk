@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# views.mk : hand-off views of a final layout
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# VIEWS_FROM is a final database folder and VIEWS_DIR receives its views.
+# The flow's own folder is brought up to date first. Any other folder is
+# read as it stands and is written only if VIEWS_DIR lies inside it.
+VIEWS_FROM     ?= $(EQM_BUILD)
+VIEWS_DIR      ?= $(VIEWS_FROM)/views
+ECO_VIEWS_FROM ?= $(ECO_BUILD)
+ECO_VIEWS_DIR  ?= $(ECO_VIEWS_FROM)/views
+STA            ?= sta
+
+VIEW_CORNERS   := SS TT FF
+VIEW_MODES     := func scan_shift
+VIEW_SEQ_LIBS  := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(VIEW_CORNERS),asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: views views-read eco-views eco-views-read
+
+# A step runs its tool with the log in the views folder's logs/.
+define views_run
+	@mkdir -p $(3)/logs
+	@echo "views: $(2)"
+	@start=$$(date +%s); \
+	$(1) > $(3)/logs/$(2).log 2>&1 || { tail -40 $(3)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(3)/logs/times.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Views of one database folder
+# ----------------------------------------------------------------------------
+# Arguments: target, database folder, views folder, extraction rules.
+define views_rules
+$(1): $(3)/eqm.gds $(foreach mode,$(VIEW_MODES),$(3)/eqm_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(3)/eqm_$(corner).lib)
+	@ls -l $(3)
+
+$(1)-read: $(foreach corner,$(VIEW_CORNERS),$(3)/read_back/compare_$(corner).txt)
+	@for corner in $(VIEW_CORNERS); do cat $(3)/read_back/slack_$$$$corner.txt $(3)/read_back/compare_$$$$corner.txt; done
+
+# GDS as streamed by the flow
+$(3)/eqm.gds: $(2)/6_final.gds
+	@mkdir -p $(3)
+	cp $$< $$@
+
+# Netlists, DEF, abstract LEF and SPEF. Sign-off extracts every corner with
+# one set of rules, so one SPEF serves SS, TT and FF.
+$(3)/eqm.spef: $(2)/6_final.odb flow/views_layout.tcl
+	$$(call views_run,VIEWS_FROM=$(2) VIEWS_DIR=$(3) VIEWS_RULES=$(4) THREADS=$(THREADS) $(EQM_OPENROAD) flow/views_layout.tcl,layout,$(3))
+
+# The kit conditions the clock arcs of its ICG cells on their enables, and
+# OpenSTA then passes no clock edge where an enable is held at 1, as scan_en
+# is in the scan_shift mode. The views read run-time copies of the kit's
+# SEQ files without that condition, as sign-off does.
+$(3)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $$(@D)
+	@grep -qF 'when : "(ENA) + (!ENA * SE)";' $$< || { echo "views: no ICG clock condition in $$<"; exit 1; }
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $$< > $$@
+
+# SDC of each mode, for integration
+$(3)/eqm_%.sdc: $(3)/eqm.spef constraints/eqm_%.sdc constraints/eqm_common.sdc flow/views_sdc.tcl $(addprefix $(3)/lib/,$(VIEW_SEQ_LIBS))
+	$$(call views_run,VIEWS_FROM=$(2) VIEWS_DIR=$(3) VIEWS_LIBS=$(3)/lib PLATFORM_DIR=$(PLATFORM_DIR) VIEW_MODE=$$* THREADS=$(THREADS) $(EQM_OPENROAD) flow/views_sdc.tcl,sdc_$$*,$(3))
+
+# Liberty of each corner, one session each, from the functional SDC
+$(3)/eqm_%.lib: $(3)/eqm_func.sdc flow/views.tcl $(addprefix $(3)/lib/,$(VIEW_SEQ_LIBS))
+	$$(call views_run,VIEWS_FROM=$(2) VIEWS_DIR=$(3) VIEWS_LIBS=$(3)/lib PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* THREADS=$(THREADS) $(EQM_OPENROAD) flow/views.tcl,liberty_$$*,$(3))
+
+# Read-back: LEF and Liberty under a one-instance top, then the netlist
+# and SPEF flat in sta at the same corner
+$(3)/read_back/compare_%.txt: $(1) scripts/read_views.tcl scripts/read_views_flat.tcl
+	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* $(EQM_OPENROAD) scripts/read_views.tcl,read_$$*,$(3))
+	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* $(STA) -threads $(THREADS) -no_splash -exit scripts/read_views_flat.tcl,read_flat_$$*,$(3))
+endef
+
+# The frozen design with the kit's rules, the ECO with its derived rules
+$(eval $(call views_rules,views,$(VIEWS_FROM),$(VIEWS_DIR),$(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call views_rules,eco-views,$(ECO_VIEWS_FROM),$(ECO_VIEWS_DIR),$(ECO_VIEWS_FROM)/rcx_patterns.rules))

@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------------
+# read_views.tcl : LEF and Liberty of eqm under a one-instance top
+# ----------------------------------------------------------------------------
+set views    $::env(VIEWS_DIR)
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(VIEW_CORNER)
+set liberty  $views/eqm_$corner.lib
+if {[info exists ::env(VIEW_LIBERTY)]} {
+  set liberty $::env(VIEW_LIBERTY)
+}
+set reports $views/read_back
+file mkdir $reports
+
+proc fail {message} {
+  error "read_views: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $views/eqm.lef
+set master [[ord::get_db] findMaster eqm]
+if {$master eq "NULL"} {
+  fail "eqm.lef has no macro eqm"
+}
+
+# Supply pins on M8 and M9
+foreach {name type} {VDD POWER VSS GROUND} {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL" || [$mterm getSigType] ne $type} {
+    fail "no $type pin $name"
+  }
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict incr shapes [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $shapes $layer]} {
+      fail "$name has no shape on $layer"
+    }
+  }
+  puts "supply pin $name: $shapes"
+}
+
+# Obstructions over both arms of the L, none over the notch (the
+# northeast quarter)
+set width  [$master getWidth]
+set height [$master getHeight]
+set probes [list \
+  west_arm  [expr {$width / 4}]     [expr {3 * $height / 4}] 1 \
+  south_arm [expr {3 * $width / 4}] [expr {$height / 4}]     1 \
+  notch     [expr {3 * $width / 4}] [expr {3 * $height / 4}] 0]
+set covered {}
+foreach box [$master getObstructions] {
+  lappend covered [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach polygon [$master getPolygonObstructions] {
+  foreach box [$polygon getGeometry] {
+    lappend covered [list [[$polygon getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  foreach {place x y wanted} $probes {
+    set found 0
+    foreach shape $covered {
+      lassign $shape shape_layer x1 y1 x2 y2
+      if {$shape_layer eq $layer && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set found 1
+        break
+      }
+    }
+    if {$found != $wanted} {
+      fail "obstruction on $layer over the $place is [expr {$found ? {present} : {missing}}]"
+    }
+  }
+}
+puts "obstructions: M1 to M9 cover both arms and leave the notch"
+
+set signal_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend signal_pins [$mterm getName] [$mterm getIoType]
+}
+puts "signal pins: [expr {[llength $signal_pins] / 2}]"
+
+# ----------------------------------------------------------------------------
+# One-instance top
+# ----------------------------------------------------------------------------
+read_liberty $liberty
+set cell [get_lib_cells */eqm]
+if {[llength $cell] != 1} {
+  fail "$liberty has no single cell eqm"
+}
+foreach {name direction} $signal_pins {
+  if {[$cell find_liberty_port $name] eq "NULL"} {
+    fail "LEF pin $name has no Liberty port"
+  }
+}
+
+# Buses are rebuilt from the pin names of the LEF.
+foreach {name direction} $signal_pins {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+    dict lappend buses $base $index
+    set port_direction($base) $direction
+  } else {
+    dict set buses $name {}
+    set port_direction($name) $direction
+  }
+}
+set declarations {}
+set connections {}
+dict for {base indices} $buses {
+  set range ""
+  if {[llength $indices]} {
+    set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+  }
+  lappend declarations "  [string tolower $port_direction($base)] $range$base;"
+  lappend connections "    .$base\($base\)"
+}
+set top $reports/eqm_top_$corner.v
+set channel [open $top w]
+puts $channel "module eqm_top ([join [dict keys $buses] {, }]);"
+puts $channel [join $declarations \n]
+puts $channel "  eqm u_eqm ("
+puts $channel [join $connections ",\n"]
+puts $channel "  );"
+puts $channel "endmodule"
+close $channel
+
+read_verilog $top
+link_design eqm_top
+
+# ----------------------------------------------------------------------------
+# Arcs of a few ports
+# ----------------------------------------------------------------------------
+# Clocks, periods and the output load come from the hand-off SDC. The
+# arcs read below do not depend on the periods.
+set channel [open $views/eqm_func.sdc]
+set sdc [read $channel]
+close $channel
+if {![regexp {set clk_period\s+([0-9.]+)} $sdc -> clk_period]
+    || ![regexp {set aclk_period\s+([0-9.]+)} $sdc -> aclk_period]
+    || ![regexp {#\s+set_load ([0-9.]+) } $sdc -> port_load]} {
+  fail "eqm_func.sdc has no periods or port load"
+}
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
+# With an ideal clock OpenSTA takes the clock at the model's internal
+# registers and removes the model's own insertion delay from every arc
+# ("macro clock tree delay"). A propagated clock leaves the arcs as written.
+set_propagated_clock [all_clocks]
+set_load $port_load [all_outputs]
+
+set samples {
+  prod_ready[0]      clk
+  cons_req_ready[7]  clk
+  cons_rsp_valid[3]  clk
+  cons_rsp_desc[511] clk
+  doorbell_valid[0]  clk
+  irq[7]             clk
+  s_axi_rdata[0]     aclk
+  s_axi_bvalid       aclk
+  prod_valid[0]      clk
+  prod_desc[767]     clk
+  cons_req_valid[0]  clk
+  cons_rsp_ready[7]  clk
+  s_axi_awaddr[2]    aclk
+  s_axi_wdata[0]     aclk
+}
+
+proc ps {seconds} {
+  format %.1f [sta::time_sta_ui $seconds]
+}
+
+# Only the worst path is read: it carries the one arc of the model.
+proc only_end {args} {
+  set ends [find_timing_paths {*}$args]
+  if {[llength $ends] != 1} {
+    fail "[llength $ends] paths for $args"
+  }
+  return [lindex $ends 0]
+}
+
+set table [open $reports/liberty_$corner.tsv w]
+foreach {name clock} $samples {
+  set port [get_ports $name]
+  if {[string match out* [get_property $port direction]]} {
+    set_output_delay 0 -clock $clock $port
+    foreach edge {rise fall} {
+      foreach {arc side} {c2o_max max c2o_min min} {
+        set end [only_end -${edge}_to $port -path_delay $side]
+        puts $table [join [list $name $clock $arc $edge [ps [$end data_arrival_time]]] \t]
+      }
+    }
+  } else {
+    set_input_delay 0 -clock $clock $port
+    foreach edge {rise fall} {
+      foreach {arc side} {setup max hold min} {
+        set end [only_end -${edge}_from $port -path_delay $side]
+        puts $table [join [list $name $clock $arc $edge [ps [$end margin]]] \t]
+      }
+    }
+  }
+}
+close $table
+
+report_checks -from [get_ports {prod_valid[0]}] -format full_clock_expanded
+report_checks -to [get_ports {prod_ready[0]}] -format full_clock_expanded
+puts "read_views: $corner read back, arcs in $reports/liberty_$corner.tsv"
