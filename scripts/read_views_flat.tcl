@@ -140,7 +140,11 @@ foreach command $environment {
   eval $command
 }
 set report [open $reports/slack_$corner.txt w]
-puts $report "worst setup slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-puts $report "worst hold slack  [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+foreach {check side} {setup max hold min} {
+  set end [lindex [find_timing_paths -path_delay $side] 0]
+  set start [get_full_name [get_property $end startpoint]]
+  set finish [get_full_name [get_property $end endpoint]]
+  puts $report [format "worst %-5s slack %6.2f ps from %s to %s" $check [ps [$end slack]] $start $finish]
+}
 close $report
 puts "read_views_flat: $corner compared, table in $reports/compare_$corner.txt"
