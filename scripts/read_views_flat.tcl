@@ -141,7 +141,7 @@ foreach command $environment {
 }
 set report [open $reports/slack_$corner.txt w]
 foreach {check side} {setup max hold min} {
-  set end [lindex [find_timing_paths -path_delay $side] 0]
+  set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
   set start [get_full_name [get_property $end startpoint]]
   set finish [get_full_name [get_property $end endpoint]]
   puts $report [format "worst %-5s slack %6.2f ps from %s to %s" $check [ps [$end slack]] $start $finish]
