@@ -115,6 +115,23 @@ foreach sample $samples {
   set plain($name,$arc,$edge) [port_arc $name $arc $edge]
 }
 
+# The Liberty gives each output one clock-to-output arc, the latest, which
+# the level above also takes for hold. Its largest gap to the earliest
+# arrival is read over every output.
+set spread 0.0
+set spread_port ""
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  foreach edge {rise fall} {
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $late] && [string is double -strict $early] && $late - $early > $spread} {
+      set spread [expr {$late - $early}]
+      set spread_port [get_full_name $port]
+    }
+  }
+}
+
 set table [open $reports/compare_$corner.txt w]
 puts $table [format "%-20s %-5s %-8s %-5s %9s %9s %9s %9s" \
   Port Clock Arc Edge Liberty Flat Change "Flat OCV"]
@@ -146,5 +163,6 @@ foreach {check side} {setup max hold min} {
   set finish [get_full_name [get_property $end endpoint]]
   puts $report [format "worst %-5s slack %6.2f ps from %s to %s" $check [ps [$end slack]] $start $finish]
 }
+puts $report [format "largest clock-to-output spread without derates %.1f ps at %s" $spread $spread_port]
 close $report
 puts "read_views_flat: $corner compared, table in $reports/compare_$corner.txt"
