@@ -38,7 +38,10 @@ $(1): $(3)/eqm.gds $(foreach mode,$(VIEW_MODES),$(3)/eqm_$(mode).sdc) $(foreach 
 	@ls -l $(3)
 
 $(1)-read: $(foreach corner,$(VIEW_CORNERS),$(3)/read_back/compare_$(corner).txt)
-	@for corner in $(VIEW_CORNERS); do cat $(3)/read_back/slack_$$$$corner.txt $(3)/read_back/compare_$$$$corner.txt; done
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do echo "$$$$mode $$$$corner"; cat $(3)/read_back/slack_$$$${mode}_$$$$corner.txt; done; \
+	  cat $(3)/read_back/compare_$$$$corner.txt; \
+	done
 
 # GDS as streamed by the flow
 $(3)/eqm.gds: $(2)/6_final.gds
@@ -68,10 +71,11 @@ $(3)/eqm_%.lib: $(3)/eqm_func.sdc flow/views.tcl $(addprefix $(3)/lib/,$(VIEW_SE
 	$$(call views_run,VIEWS_FROM=$(2) VIEWS_DIR=$(3) VIEWS_LIBS=$(3)/lib PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* THREADS=$(THREADS) $(EQM_OPENROAD) flow/views.tcl,liberty_$$*,$(3))
 
 # Read-back: LEF and Liberty under a one-instance top, then the netlist
-# and SPEF flat in sta at the same corner
+# and SPEF flat in sta at the same corner in each mode
 $(3)/read_back/compare_%.txt: $(1) scripts/read_views.tcl scripts/read_views_flat.tcl
 	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* $(EQM_OPENROAD) scripts/read_views.tcl,read_$$*,$(3))
-	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* $(STA) -threads $(THREADS) -no_splash -exit scripts/read_views_flat.tcl,read_flat_$$*,$(3))
+	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* VIEW_MODE=func $(STA) -threads $(THREADS) -no_splash -exit scripts/read_views_flat.tcl,read_flat_func_$$*,$(3))
+	$$(call views_run,VIEWS_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* VIEW_MODE=scan_shift $(STA) -threads $(THREADS) -no_splash -exit scripts/read_views_flat.tcl,read_flat_scan_shift_$$*,$(3))
 endef
 
 # The frozen design with the kit's rules, the ECO with its derived rules

@@ -4,6 +4,7 @@
 set views    $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 set reports  $views/read_back
 
 proc fail {message} {
@@ -31,9 +32,9 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_verilog $views/eqm.v
 link_design eqm
 read_spef $views/eqm.spef
-read_sdc $views/eqm_func.sdc
+read_sdc $views/eqm_$mode.sdc
 
-set channel [open $views/eqm_func.sdc]
+set channel [open $views/eqm_$mode.sdc]
 set sdc [split [read $channel] \n]
 close $channel
 set environment {}
@@ -43,7 +44,7 @@ foreach line $sdc {
   }
 }
 if {[llength $environment] != 2} {
-  fail "eqm_func.sdc lists no sign-off drivers and loads"
+  fail "eqm_$mode.sdc lists no sign-off drivers and loads"
 }
 
 # The Liberty's arcs are read under the same load as the flat block.
@@ -95,53 +96,57 @@ proc port_arc {name arc edge} {
   }
 }
 
-set samples {}
-set channel [open $reports/liberty_$corner.tsv]
-while {[gets $channel line] >= 0} {
-  lappend samples [split $line \t]
-}
-close $channel
-if {![llength $samples]} {
-  fail "no arcs in liberty_$corner.tsv"
-}
+# The Liberty models the functional mode alone.
+set spread ""
+if {$mode eq "func"} {
+  set samples {}
+  set channel [open $reports/liberty_$corner.tsv]
+  while {[gets $channel line] >= 0} {
+    lappend samples [split $line \t]
+  }
+  close $channel
+  if {![llength $samples]} {
+    fail "no arcs in liberty_$corner.tsv"
+  }
 
-foreach sample $samples {
-  lassign $sample name clock arc edge
-  set derated($name,$arc,$edge) [port_arc $name $arc $edge]
-}
-unset_timing_derate
-foreach sample $samples {
-  lassign $sample name clock arc edge
-  set plain($name,$arc,$edge) [port_arc $name $arc $edge]
-}
+  foreach sample $samples {
+    lassign $sample name clock arc edge
+    set derated($name,$arc,$edge) [port_arc $name $arc $edge]
+  }
+  unset_timing_derate
+  foreach sample $samples {
+    lassign $sample name clock arc edge
+    set plain($name,$arc,$edge) [port_arc $name $arc $edge]
+  }
 
-# The Liberty gives each output one clock-to-output arc, the latest, which
-# the level above also takes for hold. Its largest gap to the earliest
-# arrival is read over every output.
-set spread 0.0
-set spread_port ""
-foreach port [all_outputs] {
-  set pin [sta::get_port_pin $port]
-  foreach edge {rise fall} {
-    set late [get_property $pin arrival_max_$edge]
-    set early [get_property $pin arrival_min_$edge]
-    if {[string is double -strict $late] && [string is double -strict $early] && $late - $early > $spread} {
-      set spread [expr {$late - $early}]
-      set spread_port [get_full_name $port]
+  # The Liberty gives each output one clock-to-output arc, the latest, which
+  # the level above also takes for hold. Its largest gap to the earliest
+  # arrival is read over every output.
+  set spread 0.0
+  set spread_port ""
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $late] && [string is double -strict $early] && $late - $early > $spread} {
+        set spread [expr {$late - $early}]
+        set spread_port [get_full_name $port]
+      }
     }
   }
-}
 
-set table [open $reports/compare_$corner.txt w]
-puts $table [format "%-20s %-5s %-8s %-5s %9s %9s %9s %9s" \
-  Port Clock Arc Edge Liberty Flat Change "Flat OCV"]
-foreach sample $samples {
-  lassign $sample name clock arc edge liberty
-  set flat $plain($name,$arc,$edge)
-  puts $table [format "%-20s %-5s %-8s %-5s %9.1f %9.1f %+9.1f %9.1f" \
-    $name $clock $arc $edge $liberty $flat [expr {$liberty - $flat}] $derated($name,$arc,$edge)]
+  set table [open $reports/compare_$corner.txt w]
+  puts $table [format "%-20s %-5s %-8s %-5s %9s %9s %9s %9s" \
+    Port Clock Arc Edge Liberty Flat Change "Flat OCV"]
+  foreach sample $samples {
+    lassign $sample name clock arc edge liberty
+    set flat $plain($name,$arc,$edge)
+    puts $table [format "%-20s %-5s %-8s %-5s %9.1f %9.1f %+9.1f %9.1f" \
+      $name $clock $arc $edge $liberty $flat [expr {$liberty - $flat}] $derated($name,$arc,$edge)]
+  }
+  close $table
 }
-close $table
 
 # ----------------------------------------------------------------------------
 # Worst slack as signed off
@@ -156,13 +161,15 @@ foreach line $sdc {
 foreach command $environment {
   eval $command
 }
-set report [open $reports/slack_$corner.txt w]
+set report [open $reports/slack_${mode}_$corner.txt w]
 foreach {check side} {setup max hold min} {
   set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
   set start [get_full_name [get_property $end startpoint]]
   set finish [get_full_name [get_property $end endpoint]]
   puts $report [format "worst %-5s slack %6.2f ps from %s to %s" $check [ps [$end slack]] $start $finish]
 }
-puts $report [format "largest clock-to-output spread without derates %.1f ps at %s" $spread $spread_port]
+if {$spread ne ""} {
+  puts $report [format "largest clock-to-output spread without derates %.1f ps at %s" $spread $spread_port]
+}
 close $report
-puts "read_views_flat: $corner compared, table in $reports/compare_$corner.txt"
+puts "read_views_flat: $mode read back at $corner"
