@@ -1,0 +1,208 @@
+.. ----------------------------------------------------------------------------
+.. views_handoff.rst : hand-off views of R13 and E13 and their read-back
+.. ----------------------------------------------------------------------------
+
+================================
+Hand-off views of R13 and E13
+================================
+
+1. Start
+========
+
+The first views of R13 (``build/r13/eqm/views``) came from
+``flow/views.tcl`` of commit 2dfc0d8: one openroad session a corner that
+read ``constraints/eqm_func.sdc`` and then set an input transition of 0 on
+every input. That SDC gives every input, the two clock ports included, a
+``BUFx4_ASAP7_75t_L`` driver. OpenSTA keeps a driving cell over an input
+transition, and ``write_timing_model`` sets aside the port delays, loads
+and derates of the session but keeps its driving cells, so the BUFx4 on
+``clk`` counted into every arc of the model. The clock port drives
+7.2 fF of wire and buffer input, which made that driver slow. The level
+above adds its own drivers, so the views counted them twice.
+
+The abstract LEF of the same run had ``VDD`` and ``VSS`` on M9 only, and
+every layer was obstructed over the bounding box, notch included. The
+Liberty wrote the two supplies as plain input pins.
+
+2. Changes
+==========
+
+``make views`` now reads a final database folder (``VIEWS_FROM``) as it
+stands and writes the views to ``VIEWS_DIR``. ``make eco-views`` does the
+same for the ECO folder with the ECO's derived extraction rules. The
+changes are listed in the following table.
+
+=======================  ====================================================
+View                     Change
+=======================  ====================================================
+Liberty, per corner      Written from the hand-off SDC of ``func``, which
+                         has no driving cell and no load, so every input
+                         takes an ideal edge. Supplies are ``pg_pin`` at the
+                         corner's voltage.
+SDC, per mode            Written by ``flow/views_sdc.tcl`` from
+                         ``constraints/``: the common file in place, no
+                         sign-off helper, each mean arrival replaced by the
+                         register nearest the mean at SS, TT and FF, and the
+                         sign-off drivers and loads listed in the header.
+Abstract LEF             The M8 straps join the M9 straps as supply pins,
+                         and each obstruction is the L of the die area.
+Netlists                 ``eqm.v`` without supplies and without the 293,204
+                         fillers and taps, for timing. ``eqm_pg.v`` with
+                         supplies and every instance, for LVS.
+SPEF                     Extracted from ``6_final.odb`` with the rules that
+                         sign-off uses.
+=======================  ====================================================
+
+Sign-off extracts SS, TT and FF with one set of rules (the kit's for the
+frozen design, the derived rules with 12% more capacitance on M1 to M7 for
+the ECO), so one SPEF serves all three corners. The SPEF of R13 and that of
+E13 equal sign-off's own extractions line for line apart from the date.
+
+The kit's ICG cells condition their clock arcs on ``(ENA) + (!ENA * SE)``,
+and OpenSTA then passes no clock edge where ``scan_en`` is held at 1. The
+views read run-time copies of the kit's SEQ files without that condition.
+With the kit's files, the ``scan_shift`` SDC of R13 took its budgets from
+means of 341.9 ps (``clk``) and 331.5 ps (``aclk``) at SS, which leave out
+every gated register, against 342.8 ps and 339.0 ps with the copies. The
+``func`` Liberty is the same with either.
+
+3. Arcs before and after
+========================
+
+The arcs of R13 at SS are listed in the following table, with the views of
+commit 2dfc0d8 (before) and those of ``make views`` (after). Both were read
+with ``scripts/read_views.tcl`` under a one-instance top, at a load of
+5 fF and an ideal input edge. Clock-to-output and setup are for a rising
+edge.
+
+=====================  ================  =======  =======  =======
+Port                   Arc               Before   After    Change
+=====================  ================  =======  =======  =======
+``prod_ready[0]``      clock-to-output   538.7    520.0    -18.7
+``cons_rsp_valid[3]``  clock-to-output   657.9    639.3    -18.6
+``doorbell_valid[0]``  clock-to-output   461.4    442.7    -18.7
+``s_axi_rdata[0]``     clock-to-output   458.0    453.5    -4.5
+``prod_valid[0]``      setup             -15.6    -4.7     +10.9
+``prod_desc[767]``     setup             -93.9    -82.5    +11.4
+``cons_req_valid[0]``  setup             -80.8    -67.6    +13.2
+``s_axi_awaddr[2]``    setup             -95.9    -97.1    -1.2
+``clk``                insertion, max    379.2    360.7    -18.5
+``aclk``               insertion, max    350.5    346.0    -4.5
+=====================  ================  =======  =======  =======
+
+All figures are in ps. The BUFx4 on ``clk`` delayed every ``clk`` register
+by 18.7 ps at SS (8.0 ps at FF), so clock-to-output was that much late and
+hold that much high. The BUFx4 on each data input added 5 to 8 ps to its
+data, so setup rose by 11 to 13 ps net. ``aclk`` drives a smaller net, and
+on the AXI inputs the two drivers nearly cancel. At FF hold fell by 5.0 to
+6.1 ps on the ``clk`` inputs sampled, and clock-to-output by 8.0 ps.
+
+4. Read-back
+============
+
+4.1 Abstract and Liberty
+------------------------
+
+``scripts/read_views.tcl`` reads the kit's technology LEF, ``eqm.lef`` and
+one corner's Liberty in a fresh openroad session, builds a top with one
+``eqm`` instance from the LEF's pins, and links it. On R13 and E13 at every
+corner every one of the 1,838 signal pins (1,012 on M4, 826 on M5) has its
+Liberty port. ``VDD`` has 6 shapes on M8 and 10 on M9, and ``VSS`` has 7
+and 10. M1 to M9 are obstructed over both arms and free over the notch.
+
+The first read took ``prod_ready[0]`` 159.4 ps after ``clk`` where the
+Liberty gives 520.0 ps. With an ideal clock OpenSTA takes the clock at the
+model's internal registers and removes the model's insertion delay from
+each arc (``macro clock tree delay`` in the report). The script reads the
+arcs with a propagated clock, under which they stand as written.
+
+4.2 Flat timing
+---------------
+
+``scripts/read_views_flat.tcl`` reads ``eqm.v``, ``eqm.spef`` and one
+hand-off SDC in a fresh sta session at one corner, then adds the drivers
+and loads that the SDC's header lists. Its worst slack in ``func`` is
+listed in the following table beside the figures of each corner from the
+whole sign-off runs of R13 and E13 (``runs/excerpts/r13_signoff.txt`` and
+``runs/excerpts/e13_signoff.txt`` give the worst of them).
+
+======  ==================  ==================  ==================  ==================
+Corner  R13 read-back       R13 sign-off        E13 read-back       E13 sign-off
+======  ==================  ==================  ==================  ==================
+SS      +5.47 / +0.39       +5.467 / +0.394     +6.91 / +12.48      +6.909 / +12.479
+TT      +164.60 / +1.77     +163.952 / +1.773   +154.29 / +4.03     +154.400 / +4.029
+FF      +239.98 / +1.87     +239.418 / +1.870   +231.32 / -2.38     +231.048 / -2.383
+======  ==================  ==================  ==================  ==================
+
+Each cell gives setup and hold slack in ps. ``scan_shift`` agrees as
+closely (R13 at SS: +54.41 and +0.39 against +54.699 and +0.394). Setup at
+TT and FF is set by input ports (``cons_req_valid[7]`` on R13), whose
+budgets count here from one register for all corners and in sign-off from
+the register nearest each corner's own mean, which moves them by up to
+0.65 ps. None of these paths passes through an SRAM.
+
+4.3 Liberty against flat timing
+-------------------------------
+
+The same session computes each port's arc as the Liberty defines it, once
+without derates and once with the SDC's 5% derates. The arcs of R13 are
+listed in the following table (rising edge, 5 fF, ps), with clock-to-output
+and setup at SS and the earliest clock-to-output and hold at FF.
+
+=====================  ================  =======  ======  ======  ========
+Port                   Arc               Corner   Lib     Flat    Flat OCV
+=====================  ================  =======  ======  ======  ========
+``prod_ready[0]``      clock-to-output   SS       520.0   520.6   546.7
+``cons_rsp_valid[3]``  clock-to-output   SS       639.3   639.6   671.6
+``s_axi_rdata[0]``     clock-to-output   SS       453.5   453.8   476.5
+``prod_valid[0]``      setup             SS       -4.7    -4.7    +13.3
+``cons_rsp_ready[7]``  setup             SS       +10.3   +10.3   +42.7
+``s_axi_wdata[0]``     setup             SS       -209.9  -209.9  -187.9
+``prod_ready[0]``      earliest output   FF       294.3   286.5   272.2
+``cons_rsp_valid[3]``  earliest output   FF       359.7   347.5   330.2
+``s_axi_rdata[0]``     earliest output   FF       252.3   246.1   233.8
+``prod_valid[0]``      hold              FF       133.0   133.0   145.5
+``prod_desc[767]``     hold              FF       90.9    90.9    104.5
+``s_axi_awaddr[2]``    hold              FF       90.0    90.0    105.0
+=====================  ================  =======  ======  ======  ========
+
+Setup and hold equal the flat figures to the 0.1 ps printed on the six
+inputs sampled, at every corner, on R13 and E13. The differences have three
+causes:
+
+- Clock-to-output is 0.2 to 0.6 ps below flat timing. The model evaluates
+  the output buffer's table at the driver, and the 5 fF at the end of the
+  wire to the pin add their share of that wire's delay only in flat timing.
+- The Liberty gives each output one clock-to-output arc, the latest, and
+  the level above takes it for hold too. At FF the earliest arrival is 6.1
+  to 12.6 ps earlier on the ports sampled, and up to 15.9 ps over every
+  output (``s_axi_awready``; 31.3 ps at SS). Hold at the level above on
+  paths from the block's outputs is optimistic by that much.
+- The Liberty holds no derate. The 5% derates add 17 to 34 ps to setup and
+  22 to 32 ps to clock-to-output at SS. The level above applies its own.
+
+The figures of E13 differ from R13's by the ECO's wires. At SS its
+clock-to-output is 3 to 21 ps later (``prod_ready[0]`` 533.1 ps), and its
+``clk`` insertion 380.7 ps where R13 has 360.7 ps.
+
+5. Run time
+===========
+
+``make -j2 views`` took 262 s on R13 and 258 s on E13 with four threads a
+session: 33 s for the layout views and extraction, 135 to 148 s for each
+SDC (three corners loaded) and 37 to 42 s for each Liberty. ``make -j2
+views-read`` took 101 s and 107 s. Both were run from an export of the
+branch (``git archive``) on the databases as they stand, with ``VIEWS_DIR``
+outside them.
+
+6. Left open
+============
+
+- The Liberty models ``func`` alone. ``scan_shift`` has its SDC but no
+  model, and the scan ports have no arcs.
+- The single clock-to-output arc hides up to 15.9 ps of hold at FF (R13)
+  from the level above. Hold on paths from the block's outputs needs flat
+  timing there, or that margin.
+- ``eqm_pg.v`` was not run through LVS, since no level above exists yet.
+  The GDS is the flow's own stream, copied.
+- The L-shaped obstructions were read by OpenROAD only.
