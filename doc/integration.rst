@@ -100,7 +100,7 @@ Target                   Writes
 ``VIEWS_FROM`` and ``VIEWS_DIR`` (``ECO_VIEWS_FROM`` and ``ECO_VIEWS_DIR``
 for the ECO) point the targets at the folder of another run, which is then
 read as it stands. With ``make -j2`` and four threads a session, the views
-of R13 took 262 s and their read-back 101 s.
+of R13 took about four minutes and their read-back about two.
 
 7.2 Files
 ---------

@@ -188,12 +188,13 @@ clock-to-output is 3 to 21 ps later (``prod_ready[0]`` 533.1 ps), and its
 5. Run time
 ===========
 
-``make -j2 views`` took 262 s on R13 and 258 s on E13 with four threads a
-session: 33 s for the layout views and extraction, 135 to 148 s for each
-SDC (three corners loaded) and 37 to 42 s for each Liberty. ``make -j2
-views-read`` took 101 s and 107 s. Both were run from an export of the
-branch (``git archive``) on the databases as they stand, with ``VIEWS_DIR``
-outside them.
+``make -j2 views`` took 237 to 262 s on R13 (two runs) and 258 s on E13,
+with four threads a session: 33 s for the layout views and extraction, 135
+to 148 s for each SDC (three corners loaded) and 37 to 42 s for each
+Liberty. ``make -j2 views-read`` took 101 to 119 s on R13 and 107 s on E13.
+All were run from an export of the branch (``git archive``) on the
+databases as they stand, with ``VIEWS_DIR`` outside them. The two runs on
+R13 wrote identical views.
 
 6. Left open
 ============
