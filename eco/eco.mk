@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-# The ECO runs the flow's last stages (clock pin slew, repair with reroute,
-# fill and extraction) on the frozen final database, with the updated
-# kit's RC and its banned cells replaced ahead of the repair.
+# The ECO runs the flow's last stages (clock pin slew, repair, routing of
+# the changed nets, fill and extraction) on the frozen final database, with
+# the updated kit's RC and its banned cells replaced ahead of the repair.
 ECO_BUILD   ?= build/eco
 ECO_START   ?= $(EQM_BUILD)/6_final.odb
 ECO_LIB_DIR := $(ECO_BUILD)/lib
@@ -62,7 +62,10 @@ ECO_SLEW_MARGIN := 25
 ECO_HOLD_MARGIN := 8
 
 $(ECO_BUILD)/stamps/5_4_repair: eqm-force $(ECO_BUILD)/5_3_clock_split.txt
-	$(call eqm_stamp,$(ECO_START) $(ECO_BUILD)/5_3_clock_split.txt $(ECO_BUILD)/5_3_route.spef $(STAGE_COMMON) flow/reroute.tcl flow/route_repair.tcl eco/kit_edits.tcl,$(ROUTE_THREADS) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call eqm_stamp,$(ECO_START) $(ECO_BUILD)/5_3_clock_split.txt $(ECO_BUILD)/5_3_route.spef $(STAGE_COMMON) flow/reroute.tcl flow/route_repair.tcl eco/kit_edits.tcl,$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_BUILD)/stamps/5_4_route: eqm-force $(ECO_BUILD)/5_4_repair.odb
+	$(call eqm_stamp,$(ECO_BUILD)/5_4_repair.odb $(STAGE_COMMON) flow/reroute.tcl flow/route_changes.tcl,$(ROUTE_THREADS) $(ROUTE_ROUNDS))
 
 $(ECO_BUILD)/stamps/6_1_fill: eqm-force $(ECO_BUILD)/5_4_route.odb
 	$(call eqm_stamp,$(ECO_BUILD)/5_4_route.odb $(STAGE_COMMON) flow/final.tcl,)
@@ -77,9 +80,13 @@ $(ECO_BUILD)/5_3_clock_split.txt: $(ECO_BUILD)/stamps/5_3_clock $(ECO_LIB_DIR)/.
 	$(call eco_run,START_DB=$(ECO_START) $(EQM_OPENROAD) flow/clock_slew.tcl,5_3_clock)
 	@cat $(ECO_BUILD)/reports/5_3_clock_slew.txt
 
-$(ECO_BUILD)/5_4_route.odb: $(ECO_BUILD)/stamps/5_4_repair
-	$(call eco_run,START_DB=$(ECO_START) EDIT_SCRIPT=eco/kit_edits.tcl REPAIR_SLEW_MARGIN=$(ECO_SLEW_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl,5_4_repair)
-	@cat $(ECO_BUILD)/reports/kit_edits.txt $(ECO_BUILD)/reports/5_4_repair.txt
+$(ECO_BUILD)/5_4_repair.odb: $(ECO_BUILD)/stamps/5_4_repair
+	$(call eco_run,START_DB=$(ECO_START) EDIT_SCRIPT=eco/kit_edits.tcl REPAIR_SLEW_MARGIN=$(ECO_SLEW_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(EQM_OPENROAD) flow/route_repair.tcl,5_4_repair)
+	@cat $(ECO_BUILD)/reports/kit_edits.txt $(ECO_BUILD)/reports/5_4_repair_figures.txt
+
+$(ECO_BUILD)/5_4_route.odb: $(ECO_BUILD)/stamps/5_4_route
+	$(call route_rounds,$(ECO_BUILD),$(ECO_ENV))
+	@cat $(ECO_BUILD)/reports/5_4_repair.txt
 
 $(ECO_BUILD)/6_1_fill.odb: $(ECO_BUILD)/stamps/6_1_fill
 	$(call eco_run,$(EQM_OPENROAD) flow/final.tcl,6_1_fill)

@@ -16,6 +16,8 @@ PYTHON         ?= python3
 THREADS        := 8
 ROUTE_THREADS  := 14
 ROUTE_END_ITER ?=
+ROUTE_ROUNDS   := 4
+ROUTE_LOCK     ?= $(dir $(EQM_BUILD))detailed_route.lock
 
 SYNTH_VT       ?= LVT RVT SLVT
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -102,7 +104,10 @@ $(EQM_BUILD)/stamps/5_3_clock: eqm-force $(EQM_BUILD)/5_route.odb
 	$(call eqm_stamp,$(EQM_BUILD)/5_route.odb $(SDC_FILES) flow/clock_slew.tcl,)
 
 $(EQM_BUILD)/stamps/5_4_repair: eqm-force $(EQM_BUILD)/5_3_clock_split.txt
-	$(call eqm_stamp,$(EQM_BUILD)/5_route.odb $(EQM_BUILD)/5_3_clock_split.txt $(EQM_BUILD)/5_3_route.spef $(STAGE_COMMON) flow/reroute.tcl flow/route_repair.tcl,$(ROUTE_THREADS))
+	$(call eqm_stamp,$(EQM_BUILD)/5_route.odb $(EQM_BUILD)/5_3_clock_split.txt $(EQM_BUILD)/5_3_route.spef $(STAGE_COMMON) flow/reroute.tcl flow/route_repair.tcl,)
+
+$(EQM_BUILD)/stamps/5_4_route: eqm-force $(EQM_BUILD)/5_4_repair.odb
+	$(call eqm_stamp,$(EQM_BUILD)/5_4_repair.odb $(STAGE_COMMON) flow/reroute.tcl flow/route_changes.tcl,$(ROUTE_THREADS) $(ROUTE_ROUNDS))
 
 $(EQM_BUILD)/stamps/6_1_fill: eqm-force $(EQM_BUILD)/5_4_route.odb
 	$(call eqm_stamp,$(EQM_BUILD)/5_4_route.odb $(STAGE_COMMON) flow/final.tcl,)
@@ -187,19 +192,52 @@ route: $(EQM_BUILD)/5_route.odb
 
 route-repair: $(EQM_BUILD)/5_4_route.odb
 
-# Detailed routing runs alone, so it takes all but one core.
+# Detailed routing takes all but one core and about 25 GB, so a lock on
+# the build folder lets one route run at a time.
 $(EQM_BUILD)/5_route.odb: $(EQM_BUILD)/stamps/5_route
-	$(call eqm_run,DRT_END_ITER=$(ROUTE_END_ITER) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_2_route)
+	$(call eqm_run,DRT_END_ITER=$(ROUTE_END_ITER) THREADS=$(ROUTE_THREADS) flock $(ROUTE_LOCK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_2_route)
 
 # Clock pin slew at TT, then repair on the extracted wires, and detailed
-# routing of the whole design again inside the kept global routes.
+# routing of the changed nets among the kept wires.
 $(EQM_BUILD)/5_3_clock_split.txt: $(EQM_BUILD)/stamps/5_3_clock
 	$(call eqm_run,$(EQM_OPENROAD) flow/clock_slew.tcl,5_3_clock)
 	@cat $(EQM_BUILD)/reports/5_3_clock_slew.txt
 
-$(EQM_BUILD)/5_4_route.odb: $(EQM_BUILD)/stamps/5_4_repair
-	$(call eqm_run,THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl,5_4_repair)
+$(EQM_BUILD)/5_4_repair.odb: $(EQM_BUILD)/stamps/5_4_repair
+	$(call eqm_run,$(EQM_OPENROAD) flow/route_repair.tcl,5_4_repair)
+	@cat $(EQM_BUILD)/reports/5_4_repair_figures.txt
+
+$(EQM_BUILD)/5_4_route.odb: $(EQM_BUILD)/stamps/5_4_route
+	$(call route_rounds,$(EQM_BUILD),$(EQM_ENV))
 	@cat $(EQM_BUILD)/reports/5_4_repair.txt
+
+# Routing rounds: a round that stops on a pin without access point
+# (DRT-1231) exits with code 3. The pins of its error lines join
+# 5_4_clear.txt, and the next round clears their cells' nets as well. A
+# round that fails otherwise, names no pin or names a pin again stops the
+# recipe, and so does the last round.
+define route_rounds
+	@mkdir -p $(1)/logs
+	@: > $(1)/5_4_clear.txt
+	@for round in $$(seq $(ROUTE_ROUNDS)); do \
+	  log=$(1)/logs/5_4_route_$$round.log; \
+	  echo "route: round $$round"; \
+	  start=$$(date +%s); \
+	  $(2) ROUTE_ROUND=$$round THREADS=$(ROUTE_THREADS) flock $(ROUTE_LOCK) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_changes.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  echo "5_4_route_$$round $$(( $$(date +%s) - start )) s" >> $(1)/logs/times.txt; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | sort -u); \
+	  if [ $$status -ne 3 ] || [ -z "$$pins" ]; then tail -40 $$log; exit 1; fi; \
+	  for pin in $$pins; do \
+	    if grep -qxF -- "$$pin" $(1)/5_4_clear.txt; then echo "DRT-1231 again on $$pin"; exit 1; fi; \
+	    printf '%s\n' "$$pin" >> $(1)/5_4_clear.txt; \
+	    echo "DRT-1231 on $$pin"; \
+	  done; \
+	done; \
+	echo "route: still stopping on pins after $(ROUTE_ROUNDS) rounds"; exit 1
+endef
 
 final: $(EQM_BUILD)/6_final.gds
 

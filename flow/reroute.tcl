@@ -81,27 +81,74 @@ proc changed_cells {block cells} {
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-# Routed among the kept wires, the detailed router stopped on a pin of an
-# untouched flop that it found without access point (DRT-1231 on a scan
-# enable pin, run R12), as it had in an earlier ECO. Every signal wire is
-# therefore removed, and the detailed router routes the whole design again
-# inside the kept guides of unchanged nets and the new guides of changed
-# ones. Returns the count of nets whose pins, cells or places changed.
-proc unroute_signals {block nets} {
-  set changed 0
+# Only the nets whose pins, cells or places changed lose their wires, so
+# the detailed router keeps every other wire as it was signed off.
+# Returns the names of the changed nets.
+proc unroute_changed {block nets} {
+  set changed {}
   dict for {name pins} [net_signatures $block] {
-    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
-      incr changed
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    if {[dict exists $nets $name] && [dict get $nets $name] eq $pins} continue
+    unroute_net [$block findNet $name]
+    lappend changed $name
   }
   return $changed
+}
+
+proc unroute_net {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Signal nets that the detailed router will route, those with two or more
+# pins and no wire
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The nearest cell with signal pins on each side, in the same row
+proc row_neighbours {block inst} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set left {}
+  set right {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isBlock]} continue
+    lassign [$other getLocation] other_x other_y
+    if {$other_y != $y || [llength [signal_iterms $other]] == 0} continue
+    if {$other_x < $x && ($left eq "" || $other_x > [lindex [$left getLocation] 0])} {
+      set left $other
+    }
+    if {$other_x >= $x + $width && ($right eq "" || $other_x < [lindex [$right getLocation] 0])} {
+      set right $other
+    }
+  }
+  return [concat $left $right]
+}
+
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_repair.tcl : repair on extracted parasitics, then reroute changes
+# route_repair.tcl : repair of the routed design on extracted parasitics
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
@@ -116,28 +116,22 @@ lappend figures "repaired, shift" [timing_figures]
 # ----------------------------------------------------------------------------
 # Placement and global routing of the changes
 # ----------------------------------------------------------------------------
+# The wires of changed nets go, every other wire stays, and
+# flow/route_changes.tcl routes them in a session of its own.
 legalize_changed $block $routed_cells
 set cells_changed [llength [changed_cells $block $routed_cells]]
-set changed_nets [unroute_signals $block $routed_nets]
+set changed_nets [unroute_changed $block $routed_nets]
 global_route -end_incremental -congestion_report_file $build/reports/5_4_repair_congestion.rpt
 write_db $build/5_4_repair.odb
 
 # ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $build/reports/5_4_route_drc.rpt -verbose 1 \
-  -drc_report_iter_step 1
-global_connect
-check_antennas -report_file $build/reports/5_4_route_antenna.rpt
-write_db $build/5_4_route.odb
-
-# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-set report [open $build/reports/5_4_repair.txt w]
+set report [open $build/reports/5_4_repair_figures.txt w]
 puts $report [format "clock leaf nets split        %d" [llength $split_nets]]
 puts $report [format "cells new, resized or moved  %d" $cells_changed]
-puts $report [format "nets changed                 %d" $changed_nets]
+puts $report [format "nets changed                 %d" [llength $changed_nets]]
+puts $report [format "nets to route                %d" [unrouted_nets $block]]
 puts $report ""
 puts $report "timing, ps             setup WNS  setup TNS  hold WNS SS  hold TNS SS  hold WNS FF  hold TNS FF"
 foreach {label values} $figures {
