@@ -79,13 +79,18 @@ without either.
    listed leaf nets are split, and ``eco/kit_edits.tcl`` replaces the
    banned cells (below). Parasitics are estimated from placement and the
    extraction is read again over them, so frozen nets keep their extracted
-   values and only new or edited nets are estimated. The repair, the
-   legalization with every kept cell locked and the detailed routing are
-   those of the frozen flow (flow, section 8), with its margins of 25% on
-   slew and 8 ps on hold. Larger margins were tried (section 5).
-3. ``flow/final.tcl`` fills the rows, writes ``6_1_fill.odb`` under
+   values and only new or edited nets are estimated. The repair and the
+   legalization with every kept cell locked are those of the frozen flow
+   (flow, section 8), with its margins of 25% on slew and 8 ps on hold.
+   Larger margins were tried (section 5). Only the nets whose pins, cells
+   or places changed lose their wires, and the step writes
+   ``5_4_repair.odb``.
+3. ``flow/route_changes.tcl`` routes the nets without wires among the
+   kept ones, in rounds under the route lock (flow, section 8), extracts
+   the result and writes ``5_4_route.odb``.
+4. ``flow/final.tcl`` fills the rows, writes ``6_1_fill.odb`` under
    ``build/eco`` and extracts it with the scaled rules.
-4. ``flow/final_timing.tcl`` repairs setup by threshold swaps alone, with
+5. ``flow/final_timing.tcl`` repairs setup by threshold swaps alone, with
    the banned cells as don't-use, and writes ``6_final.odb``, ``.def``,
    ``.v`` and ``.spef``. ``flow/stream_gds.py`` streams ``6_final.gds``.
 
@@ -194,13 +199,44 @@ again, where the clock slew step had read it under 57 ps. Margins of 40% on slew
 and 15 ps on hold (run E14) added 729 slew buffers, and routing again then
 left hold at -41.2 ps at FF, so the ECO keeps the frozen flow's margins.
 
+Run E15 repeated E13 with only the changed nets routed (flow, section 8,
+and ``runs/eco15_incremental_route.rst``). Its figures are listed beside
+E13's in the following table, from sign-off where it is named.
+
+=========================================  ====================  ====================
+Figure                                     E13                   E15
+=========================================  ====================  ====================
+Nets routed again                          52,693 (all)          3,026
+Wires that differ from R13's               30,748                3,169
+Detailed routing, 14 threads               42 min                17 min
+Markers after routing, DRC                 0, pass               0, pass
+Setup WNS at SS (sign-off)                 +6.9 ps               +6.1 ps
+Hold WNS, ``func`` at FF (sign-off)        -2.4 ps               +0.9 ps
+Hold WNS, ``scan_shift`` at SS (sign-off)  pass                  -0.7 ps
+Clock pin slew at TT (sign-off)            76.9 ps               88.5 ps
+Data slew over 320 ps at FF (sign-off)     59 pins, 375.1 ps     36 pins, 358.6 ps
+Untouched endpoints moved over 5 ps,       2,187, 1,142, 485     370, 244, 6
+setup SS, hold SS, hold FF
+=========================================  ====================  ====================
+
+Keeping the unchanged wires made the route 2.5 times faster, and 5 to 80
+times fewer of the paths that the ECO left alone moved by over 5 ps. Those
+within 50 ps of their limit still move by up to 10 ps, because the
+capacitance between a kept wire and its rerouted neighbours changes. The repaired paths move as much as
+before, since their new nets are routed in either case, and threshold
+swaps recover their setup. The hold miss at FF is met. The clock pin miss
+comes from the leaf split, which gave the new buffer the farther half of
+the sinks by distance and so left ``head_write_level[19]`` 80 um from it.
+The slew misses lie on nets that the repair buffered on placement
+estimates, and the new hold miss in ``scan_shift`` is on a chain input
+whose R13 wire E15 keeps.
+
 6. Open items
 =============
 
-- Hold at FF (-2.4 ps), clock pin slew at TT (76.9 ps on one pin) and
-  data slew (375.1 ps at FF) of run E13, as above. Each stands in
-  ``signoff/pending``.
-- Each repair routes the whole design again, because the detailed router
-  stopped on a pin without access point when the wires of unchanged nets
-  were kept. The ECO therefore keeps the placement of 99.99% of the kept
-  cells but not their wires.
+- Hold in ``scan_shift`` at SS (-0.7 ps), clock pin slew at TT (88.5 ps on
+  one pin) and data slew (358.6 ps at FF) of run E15, as above.
+  ``signoff/pending`` still holds E13's rows.
+- Nets that the repair makes or resizes are estimated on placement and
+  move by up to 86 ps of setup once routed, with or without the unchanged
+  wires kept.

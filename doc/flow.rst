@@ -43,8 +43,9 @@ grt           global routing      ``flow/global_route.tcl``    ``5_1_grt.odb``
 route         detailed routing    ``flow/route.tcl``           ``5_route.odb``
 route-repair  clock pin slew at   ``flow/clock_slew.tcl``      ``5_3_route.spef``,
               TT                                               ``5_3_clock_split.txt``
-\             repair, routing     ``flow/route_repair.tcl``    ``5_4_route.odb``
-              again
+\             repair              ``flow/route_repair.tcl``    ``5_4_repair.odb``
+\             routing of the      ``flow/route_changes.tcl``   ``5_4_route.odb``, ``.spef``
+              changed nets
 final         fill, extraction    ``flow/final.tcl``           ``6_1_fill.odb``, ``.spef``
 \             threshold swaps     ``flow/final_timing.tcl``,   ``6_final.odb``
               for setup           ``flow/apply_swaps.py``,
@@ -382,8 +383,8 @@ The kit's technology LEF has no
 antenna rules, so ``check_antennas`` after detailed routing has nothing to
 measure.
 
-Detailed routing runs alone on 14 threads and writes the router's marker
-report after every pass. ``ROUTE_END_ITER`` bounds the passes for a run
+Detailed routing runs alone on 14 threads, under the route lock, and
+writes the router's marker report after every pass. ``ROUTE_END_ITER`` bounds the passes for a run
 that must end in a known time. The router's first three passes are slow
 where the clock buffers of the gated queue groups stack up: on R09 they
 left 37,023, 9,284 and 7,835 markers in about 50 minutes each, and the
@@ -421,19 +422,52 @@ flow, and the chain inputs' hold misses of R10 (-31.9 ps at SS from
 legalized with every other cell locked. On R10 the setup figure of this
 step at SS (-10.76 ps) matched sign-off's (-10.8 ps).
 
-Routed among the kept wires, the detailed router stopped in its first pass
-on a flop's scan enable pin that it found without access point
-(``DRT-1231``, run R12). Every signal wire is therefore removed, the global
-router gives the changed nets new guides incrementally while every other
-net keeps its own, and the detailed router routes the whole design again.
-The margins cover the change of wires that this brings.
+Only the nets whose pins, cells or places changed lose their wires. The
+global router gives them new guides incrementally, every other net keeps
+its guides and its detailed wires, and the step writes ``5_4_repair.odb``.
+The resizer's threshold swaps also remove the wires of the nets on the
+swapped cells, through the global router's database callbacks, so the
+detailed router takes those nets as well (2,883 changed and 3,026 to route
+in run E15). ``reports/5_4_repair_figures.txt`` holds the counts and the
+timing of each step.
+
+``flow/route_changes.tcl`` routes the nets without wires among the kept
+ones in a session of its own, on 14 threads, and writes ``5_4_route.odb``.
+With wires in the database the router's first three passes run
+incrementally: nets with wires stay as they are, and the others are routed
+around them. In such passes the router has stopped on a pin that it found
+without access point (``DRT-1231``), which it reports when none of the
+pin's access points lies inside the routing window that takes the pin up.
+It was reported on the scan enable pin of an untouched flop (run R12) and
+on a flop's D pin in the second route of R09's saved database. The recipe
+therefore runs the step in rounds, at most four. A round that stops on ``DRT-1231`` exits
+with code 3. The recipe reads the pins from the tool's error lines and adds
+them to ``5_4_clear.txt``, and the next round removes the wires of the nets
+on those cells and on their two row neighbours, clock nets aside unless the
+pin is on one. The recipe fails on any other error, on an error line that
+names no pin, on a pin named twice, after the fourth round, and when the
+router leaves a marker. Each round holds ``build/detailed_route.lock``
+(``ROUTE_LOCK``), as the first detailed route does, because two routes of
+this design at once do not fit in the machine's memory. The step then
+extracts the new wires and adds to ``reports/5_4_repair.txt`` the rounds,
+the pins cleared, the nets routed, the routing time, the markers and the
+setup and hold after routing.
+
+On run E15 the first round routed 3,026 nets in 17 minutes, with 9,175
+markers after the first pass and none after the seventh, where routing
+the whole design again took 42 minutes (run E13). Of the 49,667 nets that
+kept their wires, the later passes routed 173 again around markers, and
+the router did not stop on a pin.
 
 The final stage fills the rows, writes the database ahead of extraction
 (which drops the router's patches from the wires in memory), and extracts
-with the kit's rules. Routing the whole design again in the repair step
-moved setup from +12.5 ps to -27.0 ps at SS on R12, on the enables of the
-queue-table head clock gates, so setup is repaired once more on the
-filled layout by threshold swaps alone, with a 5 ps margin. The kit's
+with the kit's rules. Routing after the repair moved setup from +12.5 ps
+to -27.0 ps at SS on R12, on the enables of the queue-table head clock
+gates. The move comes with the repair's own nets (the slew buffers on the
+``enq_queue`` fan-out, sized on placement estimates), and routing them
+alone among the kept wires moved those paths as much (run E15). Setup is
+therefore repaired once more on the filled layout by threshold swaps
+alone, with a 5 ps margin. The kit's
 threshold flavours share one layout, so a swap needs no new wire and
 leaves the extraction valid. The resizer's own swaps removed the wires of
 the 35 nets on the swapped cells through the global router's database

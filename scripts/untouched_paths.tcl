@@ -95,8 +95,11 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-puts [format "%-5s %-6s %9s %9s %10s %10s %10s %10s %10s %9s" check corner endpoints untouched \
-  "worst, ps" untouched frozen "most down" "most up" "over 5 ps"]
+# The last three columns count the untouched endpoints within 50 ps of
+# failing in the frozen design.
+puts [format "%-5s %-6s %9s %9s %10s %10s %10s %10s %10s %9s %9s %10s %10s" check corner \
+  endpoints untouched "worst, ps" untouched frozen "most down" "most up" "over 5 ps" \
+  "near" "near down" "near up"]
 foreach {check corner} $checks {
   set count 0
   set untouched 0
@@ -105,6 +108,9 @@ foreach {check corner} $checks {
   set frozen ""
   set down 0.0
   set up 0.0
+  set near 0
+  set near_down 0.0
+  set near_up 0.0
   set moved 0
   foreach row $rows {
     lassign $row row_check row_corner endpoint slack flag
@@ -116,6 +122,11 @@ foreach {check corner} $checks {
     if {$flag || ![dict exists $reference $check,$corner,$endpoint]} continue
     incr untouched
     set move [expr {$slack - [dict get $reference $check,$corner,$endpoint]}]
+    if {[dict get $reference $check,$corner,$endpoint] < 50.0} {
+      incr near
+      set near_down [expr {min($near_down, $move)}]
+      set near_up [expr {max($near_up, $move)}]
+    }
     set down [expr {min($down, $move)}]
     set up [expr {max($up, $move)}]
     if {abs($move) > 5.0} {
@@ -129,6 +140,7 @@ foreach {check corner} $checks {
   if {$untouched == 0} {
     error "no untouched endpoint for $check at $corner"
   }
-  puts [format "%-5s %-6s %9d %9d %10.1f %10.1f %10.1f %+10.1f %+10.1f %9d" $check $corner \
-    $count $untouched $worst $worst_untouched $frozen $down $up $moved]
+  puts [format "%-5s %-6s %9d %9d %10.1f %10.1f %10.1f %+10.1f %+10.1f %9d %9d %+10.1f %+10.1f" \
+    $check $corner $count $untouched $worst $worst_untouched $frozen $down $up $moved \
+    $near $near_down $near_up]
 }
