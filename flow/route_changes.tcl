@@ -18,13 +18,11 @@ if {[info exists ::env(RC_DIR)]} {
 # Pins without access point
 # ----------------------------------------------------------------------------
 # Each line of 5_4_clear.txt names a pin on which an earlier round stopped
-# (DRT-1231). In its first passes the router takes the pins of a kept net
-# from the ends of its wires, and stops where none of the pin's access
-# points lies inside the routing window that holds the wire's end. The
-# nets on the pin's cell and on its two row neighbours therefore lose their
-# wires as well, so that their pins are found from the global routes.
-# Clock nets keep their wires unless the pin is on one, because a leaf
-# routed again moves the clock of every sink on it.
+# (DRT-1231), because none of its access points lay inside the routing
+# window that took it up among the kept wires. The nets on the pin's cell
+# and on its two row neighbours lose their wires as well, and are routed
+# from their global routes. Clock nets keep their wires unless the pin is
+# on one, because a leaf routed again moves the clock of every sink on it.
 set cleared_pins {}
 set cleared_nets {}
 set handle [open $build/5_4_clear.txt]

@@ -52,12 +52,13 @@ folder, because two detailed routes of this design do not fit in the
 machine's memory at once.
 
 No row neighbour is cleared ahead of routing. A changed cell's own nets are
-changed nets already, and clearing the neighbours of the 1,315 changed
-cells would have removed several thousand more wires with no failure to
-answer.
+changed nets already, and clearing the two neighbours of each of the 1,315
+changed cells would have handed the nets of up to 2,630 more cells to the
+router with no failure to answer.
 
-The loop was seen to fail on bad inputs before the run, with a stand-in
-for OpenROAD that printed error lines:
+Before the run the recipe was given a stand-in for OpenROAD that printed
+error lines. It stopped on a pin named twice, on an error line that names
+no pin, and after the fourth round, with these lines:
 
 .. code-block:: text
 
@@ -170,9 +171,11 @@ about the same wire length, and threshold swaps recovered both.
 ===============
 
 - Hold at FF on the scan hop from queue 40 to queue 41
-  (``meta_flops[13]`` SI) is fixed: +0.9 ps in sign-off, from -2.4 ps. Its
-  capture clock is the split leaf of queue 41's tail clock, a new net in
-  both runs, and the margin is thin.
+  (``meta_flops[13]`` SI) is met: +0.9 ps in sign-off, from -2.4 ps. The
+  split of another leaf of queue 41's tail clock hangs a buffer on the net
+  that feeds both leaves, which grows from 56.4 to 109.4 um, and E13 also
+  routed the capture leaf again (59.8 to 61.5 um), where E15 keeps its R13
+  wire. The margin is thin.
 - Clock pin slew at TT on ``head_write_level[19]`` is left, and worse
   (88.5 ps). It is not a routing effect: this register sits 80 um west of
   the 15 ``tail_meta`` flops on consumer 6's load clock leaf. The split
