@@ -179,14 +179,14 @@ proc mean_arrival {clock} {
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM takes a BUFx12 of its own beside the driver of a free clk
-# branch net, and the buffer drives the wire to the clock pin, so that the
-# branch's own sinks see no long stub. A net behind a clock gate never
-# serves. A BUFx4 at the pin, fed from a net 80 to 150 ps ahead of the mean
-# flop, left one descriptor SRAM 1.9 ps after the mean once routed (run
-# R13), since the wire of up to 78 um to the pin came on top. The nearest
-# net is therefore taken whose tap puts the SRAM pin 60 to 140 ps ahead of
-# the mean register arrival at SS on the placement estimate.
+# Each SRAM takes a buffer of its own beside its clock pin, fed from a free
+# clk branch net. A net behind a clock gate never serves. Nets 80 to 150 ps
+# ahead of the mean flop left one descriptor SRAM 1.9 ps after the mean once
+# routed (run R13), since the wire of up to 78 um to the buffer came on top.
+# The nearest net is therefore taken whose tap puts the SRAM pin 60 to 140 ps
+# ahead of the mean register arrival at SS on the placement estimate. A
+# BUFx12 at the branch's driver, driving the long wire to the pin, left the
+# SRAM clock pins at 61 to 128 ps of slew at TT once routed (run R14).
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -219,7 +219,7 @@ foreach net [$block getNets] {
   lappend taps [list $net {*}[$cell getLocation] $arrival]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach sram $srams {
   set box [[$sram findITerm clk] getBBox]
@@ -233,12 +233,12 @@ foreach sram $srams {
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   [$sram findITerm clk] connect $sram_net
+  $buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yMin]
   $buffer setPlacementStatus PLACED
   set placed 0
   foreach tap [lsort -real -index 4 $ordered] {
     lassign $tap net x y arrival distance
     [$buffer findITerm A] connect $net
-    $buffer setLocation $x $y
     estimate_parasitics -placement
     set lead [expr {$target - [get_property [get_pins [$sram getName]/clk] arrival_max_rise]}]
     if {$lead >= 60.0 && $lead <= 140.0} {

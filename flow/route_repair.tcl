@@ -81,11 +81,14 @@ lappend figures "edited, func" [timing_figures]
 # nets behind them are repaired with the case analysis lifted. The slew
 # repair sizes its buffers on placement estimates, and their routed nets
 # came out 16% slower (370 ps at FF on R12, against 320 ps), so it keeps a
-# margin of 25%.
-# The kit update ECO sets its own margins (REPAIR_SLEW_MARGIN,
-# REPAIR_HOLD_MARGIN).
-set slew_margin 25
-set hold_margin 8
+# margin of 25%. The setup and hold margins are the plan's (section 7.5),
+# and hold repair keeps the setup margin too, since its delay cells took 40
+# ps of setup at the tree without it (run R14).
+# The kit update ECO sets its own slew and hold margins
+# (REPAIR_SLEW_MARGIN, REPAIR_HOLD_MARGIN).
+set slew_margin  25
+set setup_margin 30
+set hold_margin  10
 if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
   set slew_margin $::env(REPAIR_SLEW_MARGIN)
   set hold_margin $::env(REPAIR_HOLD_MARGIN)
@@ -93,8 +96,8 @@ if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
-repair_timing -setup -setup_margin 12
-repair_hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 lappend figures "repaired, func" [timing_figures]
 
 # ----------------------------------------------------------------------------
@@ -110,7 +113,7 @@ read_sdc $::env(SCAN_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set_propagated_clock [all_clocks]
 lappend figures "routed, shift" [timing_figures]
-repair_hold -hold_margin $hold_margin
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 lappend figures "repaired, shift" [timing_figures]
 
 # ----------------------------------------------------------------------------
