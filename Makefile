@@ -44,12 +44,16 @@ test: ci
 # ----------------------------------------------------------------------------
 # The command and the own checks all run on the frozen design and on the
 # kit update ECO, and make fails if any fails.
+# SIGNOFF_ARGS passes options to both runs, such as --record for the run
+# whose figures are released.
+SIGNOFF_ARGS ?=
+
 signoff: views
 	@status=0; \
-	signoff run signoff/eqm.toml -j $(CORES) -D build=$(EQM_BUILD) || status=1; \
+	signoff run signoff/eqm.toml -j $(CORES) -D build=$(EQM_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run signoff/eqm_eco.toml -j $(CORES) -D build=$(EQM_BUILD) -D eco=$(ECO_BUILD) || status=1; \
+	signoff run signoff/eqm_eco.toml -j $(CORES) -D build=$(EQM_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks EQM_FINAL=$(ECO_BUILD) || status=1; \
 	exit $$status
 

@@ -322,10 +322,20 @@ chains are stitched, every port gets a ``BUFx4_ASAP7_75t_L`` (``scan_en``,
 skips inputs under case analysis and inputs whose only loads are scan pins),
 ties are split per load, ``repair_design`` fixes slew,
 capacitance and fanout, and the cells are legalized and mirrored. Both modes
-hold ``scan_en`` constant, and repair leaves a constant net alone, so its
-case analysis is lifted during the repair: otherwise its 10,439 pins stay on
-one net through routing (run R05), which breaks the capacitance limit and
-burdens every tile of the detailed router.
+hold ``scan_en`` constant, so repair leaves its 11,220 loads alone. Built by
+``repair_design`` with the case analysis lifted (runs R05 to R13), its tree
+ended in leaves of up to 68 loads driven by ``BUFx24``, whose routed slew
+broke the 320 ps limit at FF (R13: 324.4 ps on consumer 3's
+``second_desc`` flops, 375.1 ps under the kit update in E13). The tree is
+therefore planned ahead of the repair (``flow/fanout_tree.tcl``). The loads
+are split at the median of the wider side until each group has at most 20
+loads within 40 um of half perimeter, each group gets a ``BUFx4f`` at its
+centre, and the buffers are grouped again by 12 within 150 um
+(``BUFx8``) and by 8 (``BUFx12f``) up to the port buffer. The tree's nets
+and buffers are marked don't-touch, so later repairs leave them as built.
+On R14 it has 783 buffers, and its worst load slew on the placement
+estimate is 169.5 ps at either corner, against a target of 238 ps (plan,
+section 7.5). ``reports/scan_en_tree.txt`` gives that figure.
 ``reports/place.txt`` gives the setup WNS and TNS at SS with the derates, the
 global route estimate by layer and the utilization over the L.
 
@@ -344,25 +354,39 @@ Signals route on M2 to M7 (M1 for pin access) and clocks on M4 to M7.
 
 The clock tree stage builds the trees of ``clk`` and ``aclk`` with
 ``BUFx4``, ``BUFx8`` and ``BUFx12`` and balanced levels, so that gated
-branches keep the depth of free ones. The SRAM clock pins are left out of
-the build, because on the builder's macro branch the descriptor SRAMs became
-the longest branch and every register branch was padded to them (run R07,
-469 ps of mean insertion at SS). Each SRAM then takes a ``BUFx4`` beside its
-clock pin, fed from the nearest net of a free ``clk`` branch that arrives 80
-to 150 ps ahead of the mean flop at SS, which gave 342 ps of insertion, 82 ps
-of register spread and SRAM clocks of 323 to 367 ps on the same placement
-(run R08). The clock wires are estimated on M5. The SDC is read
-again with ``::clock_tree_built`` set to 1. The builder balances each clock
-alone, so buffers at the ``aclk`` root bring its mean register arrival within
-10 ps of that of ``clk``. The buffers behind each clock gate, which the builder makes ``BUFx12``,
-become ``BUFx4`` where the net they drive spans less than 30 um with at most
-12 loads and ``BUFx8`` under 60 um, and only the trunks of ``clk`` and
-``aclk`` keep the builder's double spacing. The 64 queue-tail groups share
-the bit-slice columns of the queue table, so their buffers stacked up on a
-few spots, and 14 of their double-spaced roots lost the rule in global
-routing (run R09). The chains are then stitched again along the trees
-(section 5), and setup and then hold (10 ps margin) are repaired at both
-corners. Hold repair alone may use the kit's delay cells ``HB1xp67`` to
+branches keep the depth of free ones. The builder leaves the ten to sixteen
+registers of a queue or buffer row on one leaf however far apart they lie,
+and on R13 the routed clock pin slew at TT followed the leaf's half
+perimeter with its driver: under 42 ps up to 30 um for ``BUFx4``, under
+47 ps up to 40 um for ``BUFx8``, under 49 ps up to 80 um for ``BUFx12``,
+and up to 56 ps beyond (74.1 ps on the nets that were later split). Every
+leaf over 60 um is therefore split in two, the far half on a new buffer fed
+from the same net, and every leaf is then sized by its span: ``BUFx4`` up to
+25 um with at most 12 loads, ``BUFx8`` up to 40 um and ``BUFx12`` beyond.
+On R14 that split 92 leaves and left 806, 306 and 277 leaves of the three
+sizes. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
+spacing. The 64 queue-tail groups share the bit-slice columns of the queue
+table, and 14 of their double-spaced roots lost the rule in global routing
+(run R09).
+
+The SRAM clock pins are left out of the build, because on the builder's
+macro branch the descriptor SRAMs became the longest branch and every
+register branch was padded to them (run R07, 469 ps of mean insertion at
+SS). Each SRAM then takes a ``BUFx4`` beside its clock pin, fed from the
+nearest net of a free ``clk`` branch whose tap puts the SRAM pin 60 to
+140 ps ahead of the mean register arrival at SS on the placement estimate.
+The earlier rule, a branch 80 to 150 ps ahead at its driver, left one
+descriptor SRAM 1.9 ps behind the mean once routed (R13), because the wire
+to the pin came on top. A ``BUFx12`` at the branch's driver instead, which
+drove the long wire to the pin, gave the SRAM pins 61 to 128 ps of slew at
+TT (R14). The clock wires are estimated on M5. The SDC is read again with
+``::clock_tree_built`` set to 1. The builder balances each clock alone, so
+buffers at the ``aclk`` root bring its mean register arrival within 10 ps
+of that of ``clk``.
+The chains are then stitched again along the trees
+(section 5), and setup (40 ps margin) and then hold (10 ps margin, keeping
+the setup margin) are repaired at both corners. Without the setup margin in
+the hold repair, its delay cells took setup from +40.9 to +0.8 ps (R14). Hold repair alone may use the kit's delay cells ``HB1xp67`` to
 ``HB4xp67`` (LVT and RVT), which the don't-use pattern ``*xp*`` otherwise
 bars. Most hold misses are inputs of the producer and consumer ports, whose
 registers are clocked about 25 ps after the mean arrival that the port
@@ -371,8 +395,10 @@ budgets count from, and ``HB4xp67`` gives about 35 ps at FF where
 instead of 5,034 (runs R09 and R08).
 
 Global routing holds back a quarter of every layer, and timing is repaired
-on the global routes (``repair_design``, then setup, then hold with a 10 ps
-margin) before the database is saved. Holding back more of the thin layers
+on the global routes (``repair_design``, then setup with a 35 ps margin,
+then hold with a 10 ps margin) before the database is saved. On R14 that
+left +25.5 ps of setup and +6.2 ps of hold at global route, against -1.5
+and +1.8 ps on R10. Holding back more of the thin layers
 was tried twice. At 0.50 and 0.45 of M2 and M3 (run R05a) the queue table
 overflowed until 60 extra iterations, and at 0.35 and 0.30 (run R05) it
 reached capacity as well. In both, each repair move rerouted its nets in the
@@ -407,8 +433,8 @@ same net as the first, takes the half of the sinks farther from it.
 
 The repair step reads the routed database with the extraction for both
 corners and the functional SDC, splits the listed leaf nets, and repairs
-slew and capacitance, setup with a 12 ps margin and hold with an 8 ps
-margin. ``scan_en``, ``scan_mode`` and the chain inputs are held in both
+slew and capacitance, setup with a 30 ps margin and hold with a 10 ps
+margin (plan, section 7.5). ``scan_en``, ``scan_mode`` and the chain inputs are held in both
 modes, so the slew repair runs with their case analysis lifted. It sizes
 its buffers on placement estimates, and on R12 the routed nets of those
 buffers came out about 16% slower (370 ps at FF against the Liberty's
