@@ -46,6 +46,9 @@ set scan_tree_nets [build_fanout_tree $scan_net scan_en_tree {
   {BUFx12f_ASAP7_75t_L  8 400}
   {BUFx12f_ASAP7_75t_L  8 400}
 }]
+# global_connect passes over don't-touch cells, which left every tree
+# buffer without supply pins (run R14), so it runs first.
+global_connect
 foreach net $scan_tree_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {

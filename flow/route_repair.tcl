@@ -108,11 +108,14 @@ lappend figures "repaired, func" [timing_figures]
 # are therefore left free here, which times the chains together with the
 # functional paths; sign-off holds them by case analysis. The function
 # mode's case analysis on the chain inputs is lifted, since the shift SDC
-# times them.
+# times them. Setup is repaired here as well: the shift SDC's max delay
+# from rst_n through the reset bypass missed by 7.7 ps at sign-off (run
+# R14), past a delay cell of the hold repair.
 read_sdc $::env(SCAN_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set_propagated_clock [all_clocks]
 lappend figures "routed, shift" [timing_figures]
+repair_timing -setup -setup_margin $setup_margin
 repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 lappend figures "repaired, shift" [timing_figures]
 

@@ -1,0 +1,133 @@
+.. ----------------------------------------------------------------------------
+.. r14_planned_trees.rst : planned scan_en and clock leaves, margins, R14 and R15
+.. ----------------------------------------------------------------------------
+
+=====================================================
+R14 and R15 Planned trees, SRAM taps and stage margins
+=====================================================
+
+1. Start
+========
+
+R13, the frozen design until now, passed every sign-off check but data
+slew at FF (12 pins, 324.4 ps against 320 ps), and the kit update ECO on it
+(E13) missed hold, one clock pin and data slew. Each of these came from a
+repair after routing that the frozen flow needed. R14 and R15 rerun the flow
+from R13's global placement, R14 with the flow of commit fc0aa9d up to
+global routing and the routed repair of commit df4bb0d, R15 with the flow of
+commit df4bb0d throughout. Both were run stage by stage with ``make`` from
+copies of the sources, with the
+``scan_en`` tree and the clock leaves planned before routing, the SRAM taps
+chosen by their measured lead, and the setup and hold margins of the plan
+(section 7.5) at every stage. The routed repair keeps the wires of
+unchanged nets (run E15).
+
+2. ``scan_en`` slew
+===================
+
+R13's worst pins hang on one net of 68 ``SE`` pins, driven by a
+``BUFx24_ASAP7_75t_R`` that the resizer built with the case analysis lifted:
+
+.. code-block:: text
+
+   max slew (func, FF)
+   u_dequeue.g_consumer[3].second_desc[48]$_DFF_P_/SE    0.320000    0.324389   -0.004389 (VIOLATED)
+
+The sink slew is set by the net's wire, and one set of RC rules serves every
+corner. The driver's own output slew is 54.1 ps at SS and 11.8 ps at FF, yet
+the sink slew is 306.3 ps at SS, 309.2 ps at TT and 324.4 ps at FF
+(OpenSTA on R13's final database and SPEF, one corner a session). The delay
+calculator's reduced-order model of a resistive net gives the sharper FF
+edge the slower far end, so FF reads worst, and the cause is the leaf's
+fanout and span, not the corner. The same net grew to 375.1 ps under the
+kit update's capacitance (E13).
+
+The tree is now planned at placement (flow document, section 7): leaves of
+at most 20 loads within 40 um, two levels above them and don't-touch on
+every net. On R14 it has 783 buffers, and its worst load slew on the
+placement estimate is 169.5 ps, against the plan's target of 238 ps.
+
+3. Clock pin slew
+=================
+
+R13's routed clock pins at TT followed each leaf's half perimeter with its
+driver, as the following table shows (sign-off's TT figures after nine
+leaves had been split after routing).
+
+=================  ===================  ==============
+Leaf buffer        Half perimeter       Worst pin, TT
+=================  ===================  ==============
+``BUFx4``          up to 30 um          41.8 ps
+``BUFx4``          up to 40 um          49.4 ps
+``BUFx8``          up to 40 um          46.5 ps
+``BUFx8``          40 to 60 um          55.9 ps
+``BUFx12``         up to 80 um          48.7 ps
+``BUFx12``         118 um               55.4 ps
+=================  ===================  ==============
+
+The tree stage now splits every leaf over 60 um and sizes every leaf by that
+span (flow document, section 8). On R14 it split 92 leaves and left 806
+``BUFx4``, 306 ``BUFx8`` and 277 ``BUFx12`` leaves. The register clock
+pins of R14's routed design at TT are listed below against R13's.
+
+=======================================  ==================  ==================
+Clock pins over 57 ps at TT, routed      R13                 R14
+=======================================  ==================  ==================
+Register leaves                          9 nets, 57 pins,    3 nets, 18 pins,
+                                         74.1 ps             65.4 ps
+SRAM clock pins                          none                8, up to 128.4 ps
+=======================================  ==================  ==================
+
+R14 placed each SRAM's tap buffer, a ``BUFx12``, at the driver of the branch
+that it taps, so that the branch's own sinks would see no long stub. That
+buffer then drove 47 to 85 um of routed wire to the SRAM's clock pin, and the
+eight pins read 61.3 to 128.4 ps. R15 puts a ``BUFx4`` beside the pin again,
+as R13 did, and keeps the tap chosen by its measured lead.
+
+4. SRAM clock lead
+==================
+
+R13 chose each tap at a branch 80 to 150 ps ahead of the mean flop at its
+driver. The wire of up to 78 um to the buffer beside the pin came on top,
+and once routed the SRAM clocks arrived 308.8 to 344.7 ps at SS, one 1.9 ps
+behind the mean register arrival of 342.8 ps. The tree stage now tries the
+branches in order of distance and takes the first whose tap puts the SRAM
+pin 60 to 140 ps ahead of the mean on the placement estimate.
+
+5. Margins
+==========
+
+The worst setup path of R13 runs from ``enq_queue[0]`` through its select
+buffers (``place4329``, fanout 51, then ``place4315``, 130 ps of wire), the
+64-way read of the queue counts and the empty test, into the enable of a
+queue-table head clock gate. The gate's clock pin is a sink of the main
+tree, and the builder places it ahead of the registers behind it by the
+gate's delay and its own two-level subtree, so the gate's clock arrives at
+212.7 ps at SS against 333.2 ps at the launching flop. Of the 26 endpoints
+within 20 ps of zero at SS, 19 are head gate enables of this path and four
+more are other gate enables. The gate's lead is the builder's balancing and
+stays. The flow now repairs setup with margins of 40 ps after the tree,
+35 ps after global routing and 30 ps on the routed extraction, and hold
+repair keeps the setup margin.
+
+==============================  ==========  ==========  ==========  ==========
+Stage figure                    R10         R13         R14         R15
+==============================  ==========  ==========  ==========  ==========
+Setup WNS at SS, tree           -1.2 ps     --          +39.0 ps    +38.5 ps
+Hold WNS at FF, tree            +8.5 ps     --          +9.5 ps     +9.5 ps
+Setup WNS at SS, global route   -1.5 ps     --          +25.5 ps    +32.8 ps
+Hold WNS at FF, global route    +1.8 ps     --          +6.2 ps     +5.3 ps
+Setup WNS at SS, routed         -10.8 ps    --          -8.2 ps
+Setup after routed repair       --          +12.5 ps    +31.1 ps
+Setup after routing changes     --          -19.3 ps    +28.1 ps
+Hold at FF after routing        --          --          +3.2 ps
+Cell area after the tree        7,908 um2   --          8,052 um2   8,052 um2
+==============================  ==========  ==========  ==========  ==========
+
+The hold repair after the tree first ran without the setup margin, and its
+838 delay cells took setup from +40.9 to +0.8 ps. R14's routed extraction
+read 33.7 ps worse than its global route, against 9.3 ps on R10, since the
+repair had left many more paths near its margin. R14's repair on the
+routed extraction then kept its figures through routing within 3 ps of
+setup and 7 ps of hold, because only the 292 changed nets were routed
+again.
