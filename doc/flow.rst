@@ -448,7 +448,9 @@ pin is on one. The recipe fails on any other error, on an error line that
 names no pin, on a pin named twice, after the fourth round, and when the
 router leaves a marker. Each round holds ``build/detailed_route.lock``
 (``ROUTE_LOCK``), as the first detailed route does, because two routes of
-this design at once do not fit in the machine's memory. The step then
+this design at once do not fit in the machine's memory. The lock lies in
+the build folder itself, not in a build's own folder, so that every build
+on the machine takes the same one. The step then
 extracts the new wires and adds to ``reports/5_4_repair.txt`` the rounds,
 the pins cleared, the nets routed, the routing time, the markers and the
 setup and hold after routing.

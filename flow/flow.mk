@@ -17,7 +17,7 @@ THREADS        := 8
 ROUTE_THREADS  := 14
 ROUTE_END_ITER ?=
 ROUTE_ROUNDS   := 4
-ROUTE_LOCK     ?= $(dir $(EQM_BUILD))detailed_route.lock
+ROUTE_LOCK     ?= build/detailed_route.lock
 
 SYNTH_VT       ?= LVT RVT SLVT
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -192,8 +192,10 @@ route: $(EQM_BUILD)/5_route.odb
 
 route-repair: $(EQM_BUILD)/5_4_route.odb
 
-# Detailed routing takes all but one core and about 25 GB, so a lock on
-# the build folder lets one route run at a time.
+# Detailed routing takes all but one core and about 25 GB, so a lock in
+# the build folder, which every checkout on the machine shares, lets one
+# route run at a time. A copy of the sources outside a checkout names it
+# with ROUTE_LOCK.
 $(EQM_BUILD)/5_route.odb: $(EQM_BUILD)/stamps/5_route
 	$(call eqm_run,DRT_END_ITER=$(ROUTE_END_ITER) THREADS=$(ROUTE_THREADS) flock $(ROUTE_LOCK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_2_route)
 
