@@ -155,7 +155,11 @@ proc signal_iterms {inst} {
 # Clock leaf split
 # ----------------------------------------------------------------------------
 # A second buffer of the leaf buffer's cell, fed from the same net, takes
-# the half of the sinks farther from the first and starts at their centre.
+# the group of sinks farther from the first and starts at their centre.
+# The sinks are grouped by two-means, because the farther half by distance
+# can lie on both sides of the buffer. On run E15 it held one register 80 um
+# west of a cluster of 15 (consumer 6's load clock), and that pin read
+# 88.5 ps at TT after routing.
 proc split_leaf {block net} {
   set driver {}
   set loads {}
@@ -170,14 +174,15 @@ proc split_leaf {block net} {
   if {![string match BUF* [[$buffer getMaster] getName]] || [llength $loads] < 2} {
     return ""
   }
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set ordered {}
+  set points {}
   foreach iterm $loads {
     lassign [lrange [$iterm getAvgXY] end-1 end] x y
-    lappend ordered [list $iterm [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y]
+    lappend points [list $iterm $x $y]
   }
-  set ordered [lsort -real -index 1 $ordered]
-  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set far [far_group $points {*}[$buffer getLocation]]
+  if {[llength $far] == 0} {
+    return ""
+  }
 
   set name [$buffer getName]_split
   set split [odb::dbInst_create $block [$buffer getMaster] $name]
@@ -185,19 +190,69 @@ proc split_leaf {block net} {
   $split_net setSigType CLOCK
   [$split findITerm A] connect [[$buffer findITerm A] getNet]
   [$split findITerm Y] connect $split_net
-  set sum_x 0
-  set sum_y 0
-  foreach entry $far {
-    set iterm [lindex $entry 0]
+  foreach point $far {
+    set iterm [lindex $point 0]
     $iterm disconnect
     $iterm connect $split_net
-    incr sum_x [lindex $entry 2]
-    incr sum_y [lindex $entry 3]
   }
   $split setOrient [$buffer getOrient]
-  $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $split setLocation {*}[centre $far]
   $split setPlacementStatus PLACED
   return $name
+}
+
+# Two groups by two-means, seeded with the sink farthest from the buffer
+# and the sink farthest from that one. Returns the group whose centre lies
+# farther from the buffer, or nothing when the sinks do not separate.
+proc far_group {points buffer_x buffer_y} {
+  set first [farthest $points $buffer_x $buffer_y]
+  set second [farthest $points {*}$first]
+  set centres [list $first $second]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups {{} {}}
+    foreach point $points {
+      lassign $point iterm x y
+      lassign $centres centre_a centre_b
+      set index [expr {[distance $x $y {*}$centre_b] < [distance $x $y {*}$centre_a]}]
+      lset groups $index [linsert [lindex $groups $index] end $point]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+      return {}
+    }
+    set centres [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
+  }
+  if {[distance $buffer_x $buffer_y {*}[lindex $centres 1]]
+      > [distance $buffer_x $buffer_y {*}[lindex $centres 0]]} {
+    return [lindex $groups 1]
+  }
+  return [lindex $groups 0]
+}
+
+proc distance {x y other_x other_y} {
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+
+proc farthest {points x y} {
+  set best {}
+  set best_distance -1
+  foreach point $points {
+    set point_distance [distance $x $y {*}[lrange $point 1 2]]
+    if {$point_distance > $best_distance} {
+      set best [lrange $point 1 2]
+      set best_distance $point_distance
+    }
+  }
+  return $best
+}
+
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 # ----------------------------------------------------------------------------
