@@ -200,43 +200,50 @@ and 15 ps on hold (run E14) added 729 slew buffers, and routing again then
 left hold at -41.2 ps at FF, so the ECO keeps the frozen flow's margins.
 
 Run E15 repeated E13 with only the changed nets routed (flow, section 8,
-and ``runs/eco15_incremental_route.rst``). Its figures are listed beside
-E13's in the following table, from sign-off where it is named.
+and ``runs/eco15_incremental_route.rst``), and run E16 repeated E15 with
+the clock leaf split by two-means (flow, section 8). Their figures are
+listed beside E13's in the following table, from sign-off where it is
+named.
 
-=========================================  ====================  ====================
-Figure                                     E13                   E15
-=========================================  ====================  ====================
-Nets routed again                          52,693 (all)          3,026
-Wires that differ from R13's               30,748                3,169
-Detailed routing, 14 threads               42 min                17 min
-Markers after routing, DRC                 0, pass               0, pass
-Setup WNS at SS (sign-off)                 +6.9 ps               +6.1 ps
-Hold WNS, ``func`` at FF (sign-off)        -2.4 ps               +0.9 ps
-Hold WNS, ``scan_shift`` at SS (sign-off)  pass                  -0.7 ps
-Clock pin slew at TT (sign-off)            76.9 ps               88.5 ps
-Data slew over 320 ps at FF (sign-off)     59 pins, 375.1 ps     36 pins, 358.6 ps
-Untouched endpoints moved over 5 ps,       2,187, 1,142, 485     370, 244, 6
+=========================================  ====================  ====================  ====================
+Figure                                     E13                   E15                   E16
+=========================================  ====================  ====================  ====================
+Nets routed again                          52,693 (all)          3,026                 3,025
+Wires that differ from R13's               30,748                3,169                 3,192
+Detailed routing, 14 threads               42 min                17 min                20 min, second round
+Markers after routing, DRC                 0, pass               0, pass               0, pass
+Setup WNS at SS (sign-off)                 +6.9 ps               +6.1 ps               +6.1 ps
+Hold WNS, ``func`` at FF (sign-off)        -2.4 ps               +0.9 ps               +1.7 ps
+Hold WNS, ``scan_shift`` at SS (sign-off)  pass                  -0.7 ps               -4.6 ps
+Clock pin slew at TT (sign-off)            76.9 ps               88.5 ps               pass
+Data slew over 320 ps at FF (sign-off)     59 pins, 375.1 ps     36 pins, 358.6 ps     21 pins, 342.1 ps
+Untouched endpoints moved over 5 ps,       2,187, 1,142, 485     370, 244, 6           585, 507, 27
 setup SS, hold SS, hold FF
-=========================================  ====================  ====================
+=========================================  ====================  ====================  ====================
 
-Keeping the unchanged wires made the route 2.5 times faster, and 5 to 80
+Keeping the unchanged wires made the route 2.5 times faster, and 2 to 80
 times fewer of the paths that the ECO left alone moved by over 5 ps. Those
-within 50 ps of their limit still move by up to 10 ps, because the
-capacitance between a kept wire and its rerouted neighbours changes. The repaired paths move as much as
-before, since their new nets are routed in either case, and threshold
-swaps recover their setup. The hold miss at FF is met. The clock pin miss
-comes from the leaf split, which gave the new buffer the farther half of
-the sinks by distance and so left ``head_write_level[19]`` 80 um from it.
-The slew misses lie on nets that the repair buffered on placement
-estimates, and the new hold miss in ``scan_shift`` is on a chain input
-whose R13 wire E15 keeps.
+within 50 ps of their limit still move by up to 13 ps, because the
+capacitance between a kept wire and its rerouted neighbours changes. The
+repaired paths move as much as before, since their new nets are routed in
+either case, and threshold swaps recover their setup. The hold miss at FF
+is met. The clock pin miss of E13 and E15 came from the leaf split, which
+gave the new buffer the farther half of the sinks by distance and so left
+``head_write_level[19]`` 80 um from it, and E16's split removes it. The
+slew misses lie on nets that the repair made or edited on placement
+estimates (374.2 ps at SS in E16 on an inverter of the banned-cell
+replacement, routed over 106.9 um). The hold miss in ``scan_shift`` is on
+the chain input ``scan_in[6]``, whose R13 wire the incremental route keeps
+and whose neighbours it changes.
 
 6. Open items
 =============
 
-- Hold in ``scan_shift`` at SS (-0.7 ps), clock pin slew at TT (88.5 ps on
-  one pin) and data slew (358.6 ps at FF) of run E15, as above.
-  ``signoff/pending`` still holds E13's rows.
+- Hold in ``scan_shift`` at SS (-4.6 ps) and data slew (374.2 ps at SS) of
+  run E16, as above. ``signoff/pending`` still holds E13's rows, of which
+  hold at FF and the clock pin slew now pass.
 - Nets that the repair makes or resizes are estimated on placement and
   move by up to 86 ps of setup once routed, with or without the unchanged
-  wires kept.
+  wires kept. With only changed nets routed, a second repair on the
+  extracted routes and another short route are affordable, and have not
+  been tried.

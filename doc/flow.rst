@@ -403,7 +403,12 @@ the queue-tail and dequeue clock gates, 45 to 135 um long, with 57 pins over
 and 74.1 ps at the worst. Their wires set the slew, and a leaf buffer of
 twice the drive took the worst pin of one from 71.4 to 65.7 ps, so each
 listed net is split instead. A second buffer of the same cell, fed from the
-same net as the first, takes the half of the sinks farther from it.
+same net as the first, takes the farther of two groups of sinks, formed by
+two-means from the sink farthest from the first buffer and the sink
+farthest from that one. Taking the farther half by distance instead left
+one register of consumer 6's load clock 80 um from the new buffer, whose
+leaf then read 88.5 ps at TT (run E15), and the grouping passed that pin
+(run E16).
 
 The repair step reads the routed database with the extraction for both
 corners and the functional SDC, splits the listed leaf nets, and repairs

@@ -191,15 +191,77 @@ about the same wire length, and threshold swaps recovered both.
   R13 signed off this mode with +0.4 ps, and the register sits behind a
   clock gate, so the flow's own timing of the shift SDC does not see it.
 
-6. What failed or was not checked
+6. E16: leaf split by two-means
+===============================
+
+The clock pin miss came from the split, so ``split_leaf`` now parts the
+sinks by two-means, seeded with the sink farthest from the buffer and the
+sink farthest from that one, and gives the group whose centre lies farther
+from the buffer to the new buffer. On R13's seven listed nets this gives
+``head_write_level[19]`` a buffer of its own, and moves the 8 sinks of
+bank 0's descriptor slot clock that lie 66 um from their buffer to the new
+one. Run E16 (commit cb82185) repeated E15 with this split in ``build/eco16``.
+
+Its first round stopped in the third pass of the router, and the second
+round routed clean in 8 passes (20 min):
+
+.. code-block:: text
+
+   route: round 1
+   [ERROR DRT-1231] Pin u_queue_table.g_queue\[54\].g_valid.tail_flops\[2\]$_DFF_P_/D does not have access point
+   DRT-1231 on u_queue_table.g_queue\[54\].g_valid.tail_flops\[2\]$_DFF_P_/D
+   route: round 2
+
+   pins without access point    1
+   nets cleared around them     9
+   nets routed again            3025
+
+The flop, its row neighbours and its D net (57 pins, 74.1 um) are
+untouched, and the net keeps R13's wire in E15 and E16 alike, yet only E16
+stopped there. The second round removed the wires of the 9 signal nets on
+the flop and its two neighbours. The first round lost about 13 minutes of
+routing, and it also waited about 10 minutes for the route lock behind
+another build's route.
+
+The figures of E15 and E16 are listed in the following table (sign-off
+unless marked, ``runs/excerpts/eco15_signoff.txt``).
+
+=========================================  ====================  ====================
+Figure                                     E15                   E16
+=========================================  ====================  ====================
+Routing rounds, nets routed                1, 3,026              2, 3,025
+Kept nets routed again by later passes     173                   206
+Setup WNS at SS, filled (flow)             -72.1 ps              -62.1 ps
+Threshold swaps, setup WNS                 35, +6.1 ps           36, +6.1 ps
+Hold WNS, ``func`` at FF                   +0.9 ps               +1.7 ps
+Hold WNS, ``scan_shift`` at SS             -0.7 ps               -4.6 ps
+Clock pin slew at TT                       88.5 ps on 1 pin      pass
+Data slew over 320 ps (SS, TT, FF)         18, 18, 36 pins       18, 16, 21 pins
+Worst data slew                            358.6 ps (FF)         374.2 ps (SS)
+Untouched endpoints moved over 5 ps,       370, 244, 6           585, 507, 27
+setup SS, hold SS, hold FF
+=========================================  ====================  ====================
+
+The split fixes the clock pin. The hold miss in ``scan_shift`` is the same
+chain input, on the same kept wire, whose capacitance fell from 25.6 fF in
+E15 to 23.2 fF in E16 as its neighbours were routed differently. The worst
+data slew is now on ``beat_meta[8]`` of consumer 2, driven by the inverter
+that replaced a banned ``OAI22x1``. Its net ran 57.9 um in R13, and was
+routed over 62.6 um in E15 and 106.9 um in E16, so this miss too comes
+from a new net that the repair judged on its placement estimate.
+
+7. What failed or was not checked
 =================================
 
-- The copy of the sources that ran sign-off held no ``doc/`` and no
+- The copy of the sources that ran E15's sign-off held no ``doc/`` and no
   ``runs/``, so the design check failed on ``doc/interface.rst`` and the
   record check had no ``runs/signoff.csv``. The design check passed when
-  run again with them. Sign-off was not recorded.
-- ``DRT-1231`` did not occur, so the clearing of a pin and its neighbours
-  ran only on R13's database and the rounds only on the stand-in.
+  run again with them. During E16's sign-off another build replaced the
+  contents of the copy it ran from, with the same constraints, sign-off
+  configuration, RTL and testbench. Neither sign-off was recorded.
+- The cause of ``DRT-1231`` on an untouched pin with a kept wire is not
+  known, and a detailed route is not run again in the session that threw
+  it.
 - The untouched-path figures are the flow's own timing, and its shift mode
   leaves the gated registers untimed (1,329 endpoints).
 - ``signoff/pending`` still lists E13's hold misses at FF, which sign-off

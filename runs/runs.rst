@@ -9,7 +9,7 @@ EQM runs
 Each run of the flow on the full design is listed in the following table.
 Setup figures are at SS and hold figures at FF, both with 5% derates and the
 locked uncertainty. A dash marks a figure that the stage does not give.
-The timing figures of R09 to R13, E13 and E15 are those of the whole
+The timing figures of R09 to R13, E13, E15 and E16 are those of the whole
 sign-off run (setup at SS in ``func``, hold at SS in ``scan_shift`` for R09 to
 R11, and the worst hold of every mode and corner from R12 on). E13 is the
 kit update ECO on R13, signed off with ``signoff/eqm_eco.toml``; E14's
@@ -55,13 +55,17 @@ E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew
                                                                                                   miss
+E16   cb82185  sign-off (ECO)       +6.1 ps    --         -4.6 ps    0         0       7,914 um2  E15 with the leaf split by two-means;
+                                                                                                  two routing rounds (DRT-1231 on an
+                                                                                                  untouched D pin); clock pins pass,
+                                                                                                  shift hold and slew miss
 ====  =======  ===================  =========  =========  =========  ========  ======  =========  ======================================
 
 R01 to R04 have records of their own in this folder, R05 to R07 share
 ``r05_chains_and_routing.rst``, R09 and R10 share
 ``r09_padding_and_markers.rst``, R12 and R13 share
 ``r12_repair_after_routing.rst``, E13 and E14 share ``eco13_kit_update.rst``,
-and E15 has ``eco15_incremental_route.rst``. The DRC figures are the router's own counts:
+and E15 and E16 share ``eco15_incremental_route.rst``. The DRC figures are the router's own counts:
 R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of
 commit 1cfd168 with the global-route settings that their notes give.
