@@ -464,7 +464,9 @@ On run E15 the first round routed 3,026 nets in 17 minutes, with 9,175
 markers after the first pass and none after the seventh, where routing
 the whole design again took 42 minutes (run E13). Of the 49,667 nets that
 kept their wires, the later passes routed 173 again around markers, and
-the router did not stop on a pin.
+the router did not stop on a pin. On run E16 the first round stopped in
+the third pass on the D pin of an untouched flop, and the second round,
+with the 9 nets on that flop and its neighbours cleared, routed clean.
 
 The final stage fills the rows, writes the database ahead of extraction
 (which drops the router's patches from the wires in memory), and extracts

@@ -92,11 +92,10 @@ the nets on the swapped cells.
    detailed routing, last round 1034 s
    markers after routing        0
 
-The router did not stop on a pin, so one round finished the step. The
-cause of the stops of R12 and R09 is not settled. R12 routed in the
-session of the repair, with the nets of the changed cells' row neighbours
-cleared as well, and R09's second route started from a route that still
-had 1,133 markers. The rounds stay as the guard.
+The router did not stop on a pin, so one round finished the step. Run E16
+(section 6) did stop, on the D pin of an untouched flop whose net and
+neighbours E15 had passed, so the stop does not follow from the pin's own
+surroundings, and its cause is not settled.
 
 4. Results
 ==========
