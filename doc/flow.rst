@@ -429,7 +429,12 @@ the queue-tail and dequeue clock gates, 45 to 135 um long, with 57 pins over
 and 74.1 ps at the worst. Their wires set the slew, and a leaf buffer of
 twice the drive took the worst pin of one from 71.4 to 65.7 ps, so each
 listed net is split instead. A second buffer of the same cell, fed from the
-same net as the first, takes the half of the sinks farther from it.
+same net as the first, takes the farther of two groups of sinks, formed by
+two-means from the sink farthest from the first buffer and the sink
+farthest from that one. Taking the farther half by distance instead left
+one register of consumer 6's load clock 80 um from the new buffer, whose
+leaf then read 88.5 ps at TT (run E15), and the grouping passed that pin
+(run E16).
 
 The repair step reads the routed database with the extraction for both
 corners and the functional SDC, splits the listed leaf nets, and repairs
@@ -474,7 +479,9 @@ pin is on one. The recipe fails on any other error, on an error line that
 names no pin, on a pin named twice, after the fourth round, and when the
 router leaves a marker. Each round holds ``build/detailed_route.lock``
 (``ROUTE_LOCK``), as the first detailed route does, because two routes of
-this design at once do not fit in the machine's memory. The step then
+this design at once do not fit in the machine's memory. The lock lies in
+the build folder itself, not in a build's own folder, so that every build
+on the machine takes the same one. The step then
 extracts the new wires and adds to ``reports/5_4_repair.txt`` the rounds,
 the pins cleared, the nets routed, the routing time, the markers and the
 setup and hold after routing.
@@ -483,7 +490,9 @@ On run E15 the first round routed 3,026 nets in 17 minutes, with 9,175
 markers after the first pass and none after the seventh, where routing
 the whole design again took 42 minutes (run E13). Of the 49,667 nets that
 kept their wires, the later passes routed 173 again around markers, and
-the router did not stop on a pin.
+the router did not stop on a pin. On run E16 the first round stopped in
+the third pass on the D pin of an untouched flop, and the second round,
+with the 9 nets on that flop and its neighbours cleared, routed clean.
 
 The final stage fills the rows, writes the database ahead of extraction
 (which drops the router's patches from the wires in memory), and extracts
