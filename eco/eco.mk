@@ -67,8 +67,23 @@ $(ECO_BUILD)/stamps/5_4_repair: eqm-force $(ECO_BUILD)/5_3_clock_split.txt
 $(ECO_BUILD)/stamps/5_4_route: eqm-force $(ECO_BUILD)/5_4_repair.odb
 	$(call eqm_stamp,$(ECO_BUILD)/5_4_repair.odb $(STAGE_COMMON) flow/reroute.tcl flow/route_changes.tcl,$(ROUTE_THREADS) $(ROUTE_ROUNDS))
 
-$(ECO_BUILD)/stamps/6_1_fill: eqm-force $(ECO_BUILD)/5_4_route.odb
-	$(call eqm_stamp,$(ECO_BUILD)/5_4_route.odb $(STAGE_COMMON) flow/final.tcl,)
+# Second pass: the repair again on the extraction of the first pass's
+# routes, and routing of what it changes. The first pass sizes its new nets
+# on placement estimates, and 21 of them were over the slew limit once
+# routed, one routed 106.9 um where R13's net had 57.9 um (run E16).
+ECO_SECOND := $(ECO_BUILD)/second
+
+$(ECO_BUILD)/stamps/5_5_clock: eqm-force $(ECO_BUILD)/5_4_route.odb
+	$(call eqm_stamp,$(ECO_BUILD)/5_4_route.odb $(SDC_FILES) flow/clock_slew.tcl,)
+
+$(ECO_BUILD)/stamps/5_5_repair: eqm-force $(ECO_SECOND)/5_3_clock_split.txt
+	$(call eqm_stamp,$(ECO_BUILD)/5_4_route.odb $(ECO_SECOND)/5_3_clock_split.txt $(ECO_SECOND)/5_3_route.spef $(STAGE_COMMON) flow/reroute.tcl flow/route_repair.tcl,$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_BUILD)/stamps/5_5_route: eqm-force $(ECO_SECOND)/5_4_repair.odb
+	$(call eqm_stamp,$(ECO_SECOND)/5_4_repair.odb $(STAGE_COMMON) flow/reroute.tcl flow/route_changes.tcl,$(ROUTE_THREADS) $(ROUTE_ROUNDS))
+
+$(ECO_BUILD)/stamps/6_1_fill: eqm-force $(ECO_SECOND)/5_4_route.odb
+	$(call eqm_stamp,$(ECO_SECOND)/5_4_route.odb $(STAGE_COMMON) flow/final.tcl,)
 
 $(ECO_BUILD)/stamps/6_final: eqm-force $(ECO_BUILD)/6_1_fill.odb
 	$(call eqm_stamp,$(ECO_BUILD)/6_1_fill.odb $(ECO_BUILD)/6_1_fill.spef $(STAGE_COMMON) flow/reroute.tcl flow/final_timing.tcl flow/apply_swaps.py flow/same_wires.py flow/final_views.tcl flow/stream_gds.py,)
@@ -88,8 +103,20 @@ $(ECO_BUILD)/5_4_route.odb: $(ECO_BUILD)/stamps/5_4_route
 	$(call route_rounds,$(ECO_BUILD),$(ECO_ENV))
 	@cat $(ECO_BUILD)/reports/5_4_repair.txt
 
+$(ECO_SECOND)/5_3_clock_split.txt: $(ECO_BUILD)/stamps/5_5_clock
+	$(call eco_run,BUILD_DIR=$(ECO_SECOND) START_DB=$(ECO_BUILD)/5_4_route.odb $(EQM_OPENROAD) flow/clock_slew.tcl,5_5_clock)
+	@cat $(ECO_SECOND)/reports/5_3_clock_slew.txt
+
+$(ECO_SECOND)/5_4_repair.odb: $(ECO_BUILD)/stamps/5_5_repair
+	$(call eco_run,BUILD_DIR=$(ECO_SECOND) START_DB=$(ECO_BUILD)/5_4_route.odb REPAIR_SLEW_MARGIN=$(ECO_SLEW_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(EQM_OPENROAD) flow/route_repair.tcl,5_5_repair)
+	@cat $(ECO_SECOND)/reports/5_4_repair_figures.txt
+
+$(ECO_SECOND)/5_4_route.odb: $(ECO_BUILD)/stamps/5_5_route
+	$(call route_rounds,$(ECO_SECOND),$(ECO_ENV) BUILD_DIR=$(ECO_SECOND))
+	@cat $(ECO_SECOND)/reports/5_4_repair.txt
+
 $(ECO_BUILD)/6_1_fill.odb: $(ECO_BUILD)/stamps/6_1_fill
-	$(call eco_run,$(EQM_OPENROAD) flow/final.tcl,6_1_fill)
+	$(call eco_run,START_DB=$(ECO_SECOND)/5_4_route.odb $(EQM_OPENROAD) flow/final.tcl,6_1_fill)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/6_final
 	$(call eco_run,BANNED_CELLS=$(ECO_BUILD)/banned_cells.txt $(EQM_OPENROAD) flow/final_timing.tcl,6_2_timing)

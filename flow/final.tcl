@@ -2,7 +2,11 @@
 # final.tcl : fill and extraction of eqm
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-read_db $build/5_4_route.odb
+set start_db $build/5_4_route.odb
+if {[info exists ::env(START_DB)]} {
+  set start_db $::env(START_DB)
+}
+read_db $start_db
 set_flow_settings
 set_flow_layers
 set rc_dir $platform

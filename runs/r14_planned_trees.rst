@@ -131,3 +131,39 @@ repair had left many more paths near its margin. R14's repair on the
 routed extraction then kept its figures through routing within 3 ps of
 setup and 7 ps of hold, because only the 292 changed nets were routed
 again.
+
+6. R14 sign-off and R15
+=======================
+
+R14 was finished (fill, threshold swaps, GDS) and signed off in part
+(``signoff run signoff/eqm.toml -j 4 -D build=build/r14/eqm --out
+build/signoff/r14``, not recorded). The run was stopped after the bench
+check to free memory for routing, so ir, gatesim, rtl, drc, mutants,
+exceptions and clocks did not run. Of the checks that ran, these failed:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 81 s
+           fail pins: 1566 supply pins are on no net of their kind (global_connect ties cells that were added late): scan_en_tree_0_28/VDD, ...
+   FAIL  electrical   13 of 15 items passed, 621 s
+           fail pending/slew/func/FF: nothing fails under the pending row eqm:electrical:slew/func/FF: remove the row
+   FAIL  slack        35 of 36 items passed, 622 s
+           fail setup/scan_shift/SS: -0.007686 ns (at least 0), rst_n to u_dequeue.g_consumer[6].busy$_SDFF_PP0_/D; 1 of 20829 endpoints miss
+
+The data slew misses are gone with the planned tree, in both modes and at
+every corner. ``global_connect`` passes over don't-touch cells, and the
+tree's buffers were marked before it ran, so all 783 were left without
+supply pins (LVS passed, because their rails abut the rows in the GDS).
+The placement stage now connects them first, and a check of R16's placed
+database finds no open supply pin on them. The shift SDC's max delay from
+``rst_n`` runs through the reset bypass and a delay cell (``HB4xp67``,
+111 ps) of the hold repair. The flow's own shift-mode figure for it was
++3.3 ps, which the routed repair, repairing hold only in that mode, left
+alone. The routed repair now repairs setup in the shift mode as well.
+
+R15 (commit df4bb0d, the SRAM buffer beside the pin) reached global route
+with +32.8 ps of setup and +5.3 ps of hold, and its detailed route was
+killed by the kernel's out-of-memory handler at 80% of the first pass
+(20.4 GB resident), while two sign-off runs were compiling the gate-level
+bench. It shared R14's unconnected tree buffers and was not run again. R16
+(commit 3ce7440) carries both fixes from R14's global placement.
