@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 # routed clock pin slew at TT followed the leaf's half perimeter with its
 # driver: under 42 ps up to 30 um for BUFx4 and up to 40 um for BUFx8,
 # under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
-# therefore sized by that span, and one over 60 um is split in two, the
+# therefore sized by that span, and one over 50 um is split in two, the
 # far half on a new buffer fed from the same net.
 proc leaf_sinks {net} {
   set driver ""
@@ -108,6 +108,32 @@ set leaf_masters [dict create]
 foreach size {4 8 12} {
   dict set leaf_masters $size [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
 }
+proc centre_driver {driver sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {5 * $dbu}]
+  lassign [[$driver getInst] getLocation] x y
+  if {$x >= [tcl::mathfunc::min {*}$xs] - $reach && $x <= [tcl::mathfunc::max {*}$xs] + $reach
+      && $y >= [tcl::mathfunc::min {*}$ys] - $reach && $y <= [tcl::mathfunc::max {*}$ys] + $reach} {
+    return 0
+  }
+  set count [llength $sinks]
+  [$driver getInst] setLocation [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}$xs]] / $count)}] \
+    [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}$ys]] / $count)}]
+  return 1
+}
+
+# R14's three register leaves over 57 ps at TT had their buffers 13 to
+# 40 um from their sinks, where the builder branched. Every leaf buffer
+# outside its sinks' box by more than 5 um therefore moves to their centre,
+# and the wire that it leaves goes on the stronger net above it.
+set moves 0
 set splits 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set split_count 0
@@ -116,10 +142,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set leaf [leaf_sinks $net]
     if {$leaf eq {}} continue
     lassign $leaf driver sinks
-    if {[leaf_span $driver $sinks] > 60 && [llength $sinks] > 1} {
+    incr moves [centre_driver $driver $sinks]
+    if {[leaf_span $driver $sinks] > 50 && [llength $sinks] > 1} {
       [$driver getInst] swapMaster [dict get $leaf_masters 12]
       split_far_half $block $driver $sinks far$pass
       incr split_count
+      lassign [leaf_sinks $net] driver sinks
+      incr moves [centre_driver $driver $sinks]
     }
   }
   incr splits $split_count
@@ -142,7 +171,7 @@ foreach net [$block getNets] {
   [$driver getInst] swapMaster [dict get $leaf_masters $size]
   dict incr sizes $size
 }
-puts [format "clock leaves: %d split, %d BUFx4, %d BUFx8, %d BUFx12" $splits \
+puts [format "clock leaves: %d moved, %d split, %d BUFx4, %d BUFx8, %d BUFx12" $moves $splits \
   [dict get $sizes 4] [dict get $sizes 8] [dict get $sizes 12]]
 
 # Only the trunks of clk and aclk keep the builder's double spacing. The
