@@ -111,18 +111,25 @@ stays. The flow now repairs setup with margins of 40 ps after the tree,
 repair keeps the setup margin.
 
 ==============================  ==========  ==========  ==========  ==========
-Stage figure                    R10         R13         R14         R15
+Stage figure                    R10         R13         R14         R16
 ==============================  ==========  ==========  ==========  ==========
 Setup WNS at SS, tree           -1.2 ps     --          +39.0 ps    +38.5 ps
 Hold WNS at FF, tree            +8.5 ps     --          +9.5 ps     +9.5 ps
 Setup WNS at SS, global route   -1.5 ps     --          +25.5 ps    +32.8 ps
 Hold WNS at FF, global route    +1.8 ps     --          +6.2 ps     +5.3 ps
-Setup WNS at SS, routed         -10.8 ps    --          -8.2 ps
-Setup after routed repair       --          +12.5 ps    +31.1 ps
-Setup after routing changes     --          -19.3 ps    +28.1 ps
-Hold at FF after routing        --          --          +3.2 ps
+Setup WNS at SS, routed         -10.8 ps    --          -8.2 ps     +10.1 ps
+Hold WNS at FF, routed          -31.9 ps    --          -2.2 ps     +1.5 ps
+Setup after routed repair       --          +12.5 ps    +31.1 ps    +34.8 ps
+Hold at FF after routed repair  --          +8.3 ps     +10.0 ps    +10.1 ps
+Setup after routing changes     --          -19.3 ps    +28.1 ps    +30.1 ps
+Hold at FF after routing        --          --          +3.2 ps     +2.5 ps
+Nets routed again               --          52,693      292         411
 Cell area after the tree        7,908 um2   --          8,052 um2   8,052 um2
 ==============================  ==========  ==========  ==========  ==========
+
+The routed figures of R10 are sign-off's and the others the flow's own
+(``reports/5_4_repair.txt``), all at SS for setup and FF for hold, in the
+``func`` mode.
 
 The hold repair after the tree first ran without the setup margin, and its
 838 delay cells took setup from +40.9 to +0.8 ps. R14's routed extraction
@@ -167,3 +174,18 @@ killed by the kernel's out-of-memory handler at 80% of the first pass
 (20.4 GB resident), while two sign-off runs were compiling the gate-level
 bench. It shared R14's unconnected tree buffers and was not run again. R16
 (commit 3ce7440) carries both fixes from R14's global placement.
+
+7. R16
+======
+
+R16 (commit 3ce7440, from R14's global placement) routed clean in seven
+passes. The clock slew step found no SRAM pin over 57 ps at TT, and three
+register leaves at 57.5 to 60.7 ps, whose buffers again stood 13 to 40 um
+from their sinks. Routing only the 411 changed nets of the repair took
+12.6 minutes and moved setup by -4.7 ps and hold at FF by -7.6 ps, so the
+flow's own figures after routing are +30.1 ps of setup at SS and +2.5 ps
+of hold at FF, short of the plan's +8 ps for hold. R16 was not finished or
+signed off, since the clean ``make signoff`` run of commit 1e7de71, which
+adds the leaf moves below, followed it. With leaf buffers moved to their
+sinks' centre and splits over 50 um, that run's tree stage moved 442
+leaves and split 291.

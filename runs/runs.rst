@@ -51,6 +51,15 @@ E13   a8e162d  sign-off (ECO)       +6.9 ps    --         -2.4 ps    0         0
 E14   876b393  final (ECO)          +5.3 ps    0 ps       -41.2 ps   0         0       --         E13 with 40% slew and 15 ps hold
                                                                                                   margins: 729 slew buffers; not kept,
                                                                                                   not signed off
+R14   fc0aa9d  sign-off, partial    +28.1 ps   0 ps       +3.2 ps    0         0       8,068 um2  planned scan_en tree, leaves sized
+                                                                                                  and split, stage margins; data slew
+                                                                                                  passes; tree buffers on no supply,
+                                                                                                  SRAM clock pins up to 128 ps at TT
+R15   df4bb0d  detailed route       +32.8 ps   --         +5.3 ps    0         --      --         SRAM buffer beside the pin again;
+                                                                                                  route killed by the memory limit
+R16   3ce7440  route repair         +30.1 ps   0 ps       +2.5 ps    0         0       --         R15 with the tree's supplies and
+                                                                                                  shift setup repair; 411 nets routed
+                                                                                                  again; not finished
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew
@@ -65,7 +74,9 @@ R01 to R04 have records of their own in this folder, R05 to R07 share
 ``r05_chains_and_routing.rst``, R09 and R10 share
 ``r09_padding_and_markers.rst``, R12 and R13 share
 ``r12_repair_after_routing.rst``, E13 and E14 share ``eco13_kit_update.rst``,
-and E15 and E16 share ``eco15_incremental_route.rst``. The DRC figures are the router's own counts:
+E15 and E16 share ``eco15_incremental_route.rst``, and R14 to R16 share
+``r14_planned_trees.rst``. The figures of R14 and R16 are the flow's own after
+routing the repair's changes, and those of R15 are at global route. The DRC figures are the router's own counts:
 R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of
 commit 1cfd168 with the global-route settings that their notes give.
