@@ -184,7 +184,12 @@ register leaves at 57.5 to 60.7 ps, whose buffers again stood 13 to 40 um
 from their sinks. Routing only the 411 changed nets of the repair took
 12.6 minutes and moved setup by -4.7 ps and hold at FF by -7.6 ps, so the
 flow's own figures after routing are +30.1 ps of setup at SS and +2.5 ps
-of hold at FF, short of the plan's +8 ps for hold. R16 was not finished or
+of hold at FF, short of the plan's +8 ps for hold. Timed on R16's routed
+database and extraction, only one endpoint lies under +9.5 ps at FF: the
+scan hop into ``g_queue[24].g_valid.meta_flops[8]`` SI at +2.45 ps, whose
+capture leaf is queue 24's tail clock, one of the three leaves split after
+routing. The split moved that leaf's clock after the hold repair had
+judged it. R16 was not finished or
 signed off, since the clean ``make signoff`` run of commit 1e7de71, which
 adds the leaf moves below, followed it. With leaf buffers moved to their
 sinks' centre and splits over 50 um, that run's tree stage moved 442
