@@ -188,8 +188,8 @@ of hold at FF, short of the plan's +8 ps for hold. Timed on R16's routed
 database and extraction, only one endpoint lies under +9.5 ps at FF: the
 scan hop into ``g_queue[24].g_valid.meta_flops[8]`` SI at +2.45 ps, whose
 capture leaf is queue 24's tail clock, one of the three leaves split after
-routing. The split moved that leaf's clock after the hold repair had
-judged it. R16 was not finished or
+routing. The hold repair judged the split leaf on its placement estimate,
+and its routed wire then moved that leaf's clock. R16 was not finished or
 signed off, since the clean ``make signoff`` run of commit 1e7de71, which
 adds the leaf moves below, followed it. With leaf buffers moved to their
 sinks' centre and splits over 50 um, that run's tree stage moved 442
