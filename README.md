@@ -19,18 +19,24 @@ arm.
 ## Status
 
 The design is **not signed off**. RTL, testbench, constraints and the flow
-are at full size, and CI passes (clean clone at commit `c77fcec`). Run R13
-(flow of commit `a8e162d`) is the frozen design: R10's routed database,
-repaired on its extracted wires, routed again and streamed to GDS. Its
-whole sign-off run (`runs/excerpts/r13_signoff.txt`, figures in
-`runs/signoff.csv`) passes 27 checks, among them setup and hold in both
-modes at SS, TT and FF, clock pin slew, routing, DRC and LVS, and fails one:
-data slew at FF on 12 pins, by at most 4.4 ps. The kit update ECO on R13
-(run E13, `doc/eco.rst`) meets its own targets and fails sign-off on hold,
-one clock pin and data slew. Every miss stands in `signoff/pending`. The
-hand-off views (`make views`) were built from R13. The RTL is frozen at commit `8691377`, with the outline
-below fixed in `flow/floorplan.tcl`. Each figure names its run;
-`runs/runs.rst` gives the commit of each run.
+are at full size, and the RTL is frozen at commit `8691377`, with the
+outline below fixed in `flow/floorplan.tcl`. The signed-off figures in the
+table are those of run R13 (flow of commit `a8e162d`) and of the kit update
+ECO on it (E13), the last runs whose sign-off was recorded
+(`runs/signoff.csv`). R13 passes every check but data slew at FF, and E13
+misses hold, one clock pin and data slew.
+
+Since then the flow plans what R13 and E13 repaired after routing (runs R14
+to R16, `runs/r14_planned_trees.rst`): a `scan_en` buffer tree built at
+placement, clock leaves moved, sized and split at the tree, SRAM clock taps
+chosen by their measured lead, setup margins of 40, 35 and 30 ps at the
+tree, global route and routed repair (plan, section 7.5), and a routed
+repair that routes only the nets it changes (runs E15 and E16,
+`runs/eco15_incremental_route.rst`). On R14, data slew passes at every
+corner, and R16's flow figures after routing are +30.1 ps of setup at SS
+and +2.5 ps of hold at FF. A clean `make signoff` of the present flow is
+the next recorded run. Each figure names its run; `runs/runs.rst` gives
+the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,22 +50,24 @@ below fixed in `flow/floorplan.tcl`. Each figure names its run;
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
 | Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R01 |
 | Starting utilization over the L | 52% | 52.09% | R02 |
-| Outline | 1.6:1, northeast quarter notched | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
-| Global route overflow | 0 | 0 | R10 |
-| Detailed route markers | 0 | 0 after seven passes | R13 |
+| Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
+| Global route overflow | 0 | 0 | R10, R14, R16 |
+| Detailed route markers | 0 | 0 after seven passes | R13, R14, R16 |
 | Setup WNS, extracted, SS | >= 0 ps | +5.5 ps (`func`), +54.7 ps (`scan_shift`) | R13, sign-off |
 | Hold WNS, extracted | >= 0 ps | +1.9 ps (`func`, FF), +0.4 ps (`scan_shift`, SS) | R13, sign-off |
-| Clock pin slew at TT | <= 60 ps | pass | R13, sign-off |
-| Data slew | <= 320 ps | 324.4 ps at FF on 12 pins; SS and TT pass | R13, sign-off |
+| Clock pin slew at TT, worst pin | <= 60 ps | 58.5 ps | R13, sign-off |
+| Data slew | <= 320 ps | 324.4 ps at FF on 12 pins (R13); passes at every corner and mode (R14) | R13, R14, sign-off |
+| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the M9 pins) | R13, sign-off |
 | Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 342.8 ps, 339.0 ps | R13, final layout, extracted |
 | Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 83.1 ps | R13, as above |
 | `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 3.8 ps at SS, 6.3 ps at FF | R13, as above |
 | SLVT share | <= 28% of cells | 3.35% | R13, final layout |
-| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass (16 chains; a first attempt ran past 280 s under load) | R13 |
-| Static IR drop | <= 3% per rail | pass (ideal supplies on the M9 pins) | R13, sign-off |
+| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R13 |
 | DRC, LVS | clean | clean (DRC on 62 of 308 windows) | R13, sign-off |
-| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.99% | E13, on R13 |
-| Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | FAIL: hold -2.4 ps (FF), clock pin slew 76.9 ps (TT, 1 pin), data slew 375.1 ps (FF, 59 pins) | E13, sign-off |
+| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.99% | E13, E15, E16 |
+| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 76.9 ps (E13); passes (E16) | E13, E16, sign-off |
+| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% | E13, sign-off |
+| Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | FAIL: shift hold -4.6 ps (SS), data slew 374.2 ps | E16, sign-off |
 
 ## Build and test
 
@@ -86,10 +94,11 @@ Other targets are listed in the following table.
 | `make scanshift` | Shift simulation through every scan chain |
 | `make model` | The two Murphi models of the linked-list protocol |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `final` | Flow stages, each saving its database under `build/eqm/` |
-| `make views` | Hand-off views: LEF, Liberty of SS, TT and FF, beside the final GDS, DEF, netlist and SPEF |
+| `make views`, `make eco-views` | Hand-off views of the final layout and of the ECO: GDS, DEF, netlists with and without supplies, abstract LEF, SPEF, the SDC of each mode and a Liberty of each corner, under `views/` of the build folder |
+| `make views-read`, `make eco-views-read` | The views read back in fresh sessions and compared with flat timing |
 | `make eco` | Kit update ECO on the final database, under `build/eco/`, with its own checks |
 | `make own-checks` | Scan shift, SLVT share, clock targets and floorplan checks on the final layout |
-| `make signoff` | Every stage to GDS, the ECO, both sign-off runs and the own checks on both layouts |
+| `make signoff` | Every stage to GDS, the ECO, both sign-off runs and the own checks on both layouts (`SIGNOFF_ARGS=--record` records the figures) |
 
 ## Documents
 
@@ -102,31 +111,33 @@ Other targets are listed in the following table.
 
 ## Open items
 
-The rows of `signoff/pending` are the next work, in order:
-
-- Data slew at FF on 12 pins of R13, at most 4.4 ps over 320 ps, on the
-  `scan_en` branch into consumer 3's `second_desc` and `cons_rsp_desc`
-  flops. The repair after routing sizes slew buffers on placement
-  estimates with a 25% margin, and routing the whole design again makes
-  its nets slower than estimated. Two attempts (R12 without the margin,
-  R13 with it) have been run.
-- The kit update ECO (run E13, on R13) meets its own targets (no banned
-  cell, no macro or pin moved, 99.99% of kept cells in place) and passes
-  the frozen check, routing, DRC and LVS, but misses hold by 2.4 ps at FF on
-  one scan hop, clock pin slew on one pin (76.9 ps at TT) and data slew on
-  up to 59 pins (375.1 ps at FF) under the scaled capacitance. Larger
-  repair margins (run E14) made hold worse (-41.2 ps at FF).
-- The detailed router stopped on a pin without access point
-  (`DRT-1231`) when the repair kept the wires of unchanged nets, so every
-  repair after routing routes the whole design again, which moved setup by
-  40 to 115 ps and hold by 7 to 56 ps on the worst paths (R12, E13, E14). Threshold swaps on the filled layout
-  recover setup without new wires; hold has no such repair.
-- Hold in `scan_shift` at SS is +0.4 ps on R13.
-- The SRAM clocks arrive at 308.8 to 344.7 ps at SS on R13, against a
-  mean register arrival of 342.8 ps, so one descriptor SRAM is 1.9 ps
-  behind the mean where the plan wants every SRAM ahead of its drivers.
-- The hand-off views were built from R13 and are not committed; `make
-  views` rebuilds them.
+- A clean `make signoff` of the present flow (frozen design and ECO) has
+  not yet finished, so none of the flow changes since R13 are signed off.
+- The routed repair still splits clock leaves over 57 ps at TT when the
+  clock slew step lists any (R16: three leaves, 57.5 to 60.7 ps), and the
+  hold repair then judges the split leaf on its placement estimate: R16's
+  one hold endpoint under +9.5 ps at FF (+2.45 ps) sits on such a leaf. The
+  tree stage now moves leaf buffers to their sinks' centre so that no
+  split is needed, which R16 did not yet have.
+- The plan's hold target after routing (+8 ps in every mode and corner) was
+  not met by R16's flow figures (+2.5 ps at FF).
+- The worst setup paths end on clock gate enables, whose clock pins the
+  tree builder places ahead of the registers behind them (R13: 212.7 ps
+  against 333.2 ps at SS). The flow carries that by margin; the gates'
+  lead is not reduced.
+- The kit update ECO (E16, on R13) misses shift hold at SS (-4.6 ps on the
+  `scan_in[6]` chain input, whose kept wire's coupling changed) and data
+  slew on nets that its first repair sized on placement estimates. The ECO
+  now repairs a second time on the extraction of its first routes; that has
+  not yet run.
+- The detailed router stopped once on an untouched pin without access point
+  (`DRT-1231`, E16); the routing rounds cleared it, and its cause is not
+  known.
+- The hand-off views were last built from R13 and E13 and are not
+  committed; `make views` and `make eco-views` rebuild them. The Liberty
+  gives each output one clock-to-output value, so hold at the level above
+  on paths from the block's outputs is optimistic by up to 15.9 ps at FF
+  (`runs/views_handoff.rst`), and only the `func` mode has a Liberty.
 - The port driver (BUFx4, 5 fF), the `scan_out` budget in function and the
   2.5 ns budgets of the scan_shift mode are implementation choices, because
   the specification gives none.
