@@ -12,69 +12,371 @@ EQM Event Queue Manager: Integration
 The EQM is delivered as one hard block, ``eqm``, with the views that
 ``make views`` writes from the final layout (section 7): GDS, DEF, two
 netlists, an abstract LEF, SPEF, a Liberty model for each corner and the
-SDC of each mode. The block is an
-L of 217.728 by 136.080 um with its northeast quarter (from x = 108.864 um
-and y = 68.040 um) left to the cluster's interrupt controller and register
-fabric. The SoC places two copies, one for each cluster of eight DSP cores.
+SDC of each mode. The block is an L whose northeast quarter is left to the
+cluster's interrupt controller and register fabric. The SoC places two
+copies, one for each cluster of eight DSP cores.
 
-2. Pins
-=======
+The block is not signed off. The figures in this document come from the
+last two runs whose sign-off was recorded: R13, the frozen design (flow of
+commit a8e162d), and E13, the kit update ECO on R13 (section 8). R13
+failed sign-off on data slew at FF alone (12 pins, at most 4.4 ps over
+320 ps), and E13 on hold, one clock pin and data slew (section 8). The
+flow has changed since (runs R14 to R16), and the next recorded sign-off
+run of the present flow replaces every figure here. Each figure therefore
+stands in a table row, or a sentence, that names its run.
+``scripts/handoff_figures.py`` prints the figures of sections 1, 2, 3.2
+and 5 from a routed DEF and a sign-off folder, and
+``scripts/clock_pin_skew.tcl`` those of section 3.3 from a views folder.
+A figure marked (est.) rests on the typical-only fakeram views or on the
+abstract SRAM power, and is an estimate.
 
-The pins are listed by edge in the following table. Producer, consumer and
-core buses keep the lowest index at the south or west end of their edge.
+The outline and size are listed in the following table.
 
-======================================================  ===============================  =======
-Interface                                               Edge                             Layer
-======================================================  ===============================  =======
-``prod_*``, producers 0 to 11 from south to north       West                             M4
-``cons_*``, consumers 0 to 7 from west to east          South                            M5
-``s_axi_*``, ``aclk``, ``aresetn``                      Notch, west-facing               M4
-``irq``, ``doorbell_*``, ``clk``, ``rst_n``             Notch, south-facing              M5
-``scan_*``                                              East edge of the south arm       M4
-======================================================  ===============================  =======
+=============================  ===============================  ==========
+Quantity                       Value                            Run
+=============================  ===============================  ==========
+Bounding box                   217.728 x 136.080 um             R13, E13
+Notch corner                   (108.864, 68.040) um             R13, E13
+Macros                         4 ``fakeram_256x64``,            R13, E13
+                               4 ``fakeram7_256x32``,
+                               4,213.4 um2
+Standard cell area             7,858.0 um2                      R13
+                               7,914.1 um2                      E13
+Placed standard cells          51,436                           R13
+                               52,154                           E13
+=============================  ===============================  ==========
+
+2. Ports
+========
+
+2.1 Pins
+--------
+
+The signal pins are listed by edge in the following table. Producer,
+consumer and core buses keep the lowest index at the south or west end of
+their edge. Each pin is a rectangle of 0.192 by 0.024 um on a routing
+track, its long side across the edge. The north edge carries no pin.
+
+==============  ===============================================  =====  =====  ===================  ========
+Edge            Interface, in order                              Pins   Layer  Span along the edge  Run
+==============  ===============================================  =====  =====  ===================  ========
+West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R13,E13
+                north, each with valid, ready, queue and
+                descriptor
+South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R13,E13
+Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R13,E13
+facing          and R channels, north from the inner corner
+Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R13,E13
+facing          ``doorbell_*`` core by core, east from the                     126.636
+                inner corner
+East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R13,E13
+south arm       and ``scan_out`` chain by chain
+==============  ===============================================  =====  =====  ===================  ========
+
+Spans are in um from the die origin at the southwest corner. The
+west-facing notch edge lies at x = 108.864 um and the south-facing one at
+y = 68.040 um. ``clk`` sits at (110.892, 67.944) um and ``aclk`` at
+(108.768, 70.092) um, both about 2 um from the inner corner. The kit update
+ECO moves no pin, which its sign-off checks against the frozen layout.
+The supply pins are given in section 5.1.
+
+2.2 Budgets
+-----------
+
+The port budgets are listed in the following table. The external delays
+count from the mean clock arrival at the block's registers (section 3.2),
+with 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation,
+and the time left inside is that at SS in the functional mode.
+
+==========================================  ======  ==========  ==========  ===========
+Ports                                       Clock   Input       Output      Left inside
+==========================================  ======  ==========  ==========  ===========
+``prod_*``                                  clk     520 ps      520 ps      607.6 ps
+``cons_*``                                  clk     640 ps      640 ps      487.6 ps
+``irq``, ``doorbell_*``                     clk     \           465 ps      662.6 ps
+``s_axi_*``                                 aclk    1,163 ps    1,163 ps    1,127.1 ps
+``scan_out[14:0]``, function                clk     \           581 ps      \
+``scan_out[15]``, function                  aclk    \           1,163 ps    \
+Every port, scan_shift                      both    2,500 ps    2,500 ps    \
+==========================================  ======  ==========  ==========  ===========
+
+The minimum external delay is 0 on every port, so a neighbour's output may
+change from the mean clock arrival on. Every signal port is registered at
+a flop at the port, and no port path passes through an SRAM. The
+``scan_out`` budget in the functional mode and the scan_shift budgets are
+the block's own choice, because the specification gives none.
+
+``rst_n`` and ``aresetn`` have no budget. Each reaches the logic only
+through its synchronizer (section 4), and the path from the pin to the
+synchronizer is held to 1162.574 ps inside the block, with no relation to
+either clock.
+
+2.3 Drivers, loads and neighbours
+---------------------------------
+
+The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input, the
+two clocks included, and with 5 fF on every output, in both modes. These
+are the block's own choice, since the specification gives none. The
+hand-off SDC names them in its header and leaves drivers and loads to the
+level above (section 7.3). What the block needs from the cluster is listed
+in the following table.
+
+================================  =========================================================  =======
+Item                              Need                                                       Section
+================================  =========================================================  =======
+Input drivers                     No weaker than ``BUFx4_ASAP7_75t_L`` at the pin, or the    2.2
+                                  difference taken from the external delay
+Output loads                      At most 5 fF, or the difference taken from the external    2.2
+                                  delay
+External delays                   Within the budgets, counted from the block's mean clock    2.2
+                                  arrival
+Clocks                            ``aclk`` divided from ``clk``, rising edges coincident,    3
+                                  pins balanced to the block's insertion delay
+Resets                            Minimum lengths, with both clocks running                  4
+Supply                            Every M9 strap fed, and the cluster's own drop within      5
+                                  what the block leaves of the limit
+Routing                           Nothing over the L, where the LEF obstructs M1 to M9       7.2
+Test inputs                       ``scan_mode`` and ``scan_en`` at 0 in function             6
+================================  =========================================================  =======
 
 3. Clocks
 =========
 
-``clk`` and ``aclk`` enter at the inner corner of the L. ``aclk`` must be
-``clk`` divided by two by the cluster's clock controller, with every rising
-edge of ``aclk`` on a rising edge of ``clk``, because the AXI front end and
-the register file exchange data without synchronizers. The two trees inside
-the block are balanced to the same mean insertion delay at the registers.
-On the routed block of run R13 the mean was 342.8 ps for ``clk`` and
-339.0 ps for ``aclk`` at SS, and 201.1 ps and 194.8 ps at FF (section 7.4).
-The port budgets count from this mean arrival, so the cluster must deliver
-both clocks with equal latency to the two pins.
+3.1 Relation
+------------
+
+The clocks are listed in the following table.
+
+=========  ========  ============================  ==========
+Clock      Port      func                          scan_shift
+=========  ========  ============================  ==========
+``clk``    ``clk``   1162.574 ps (860.16 MHz)      10 ns
+``aclk``   ``aclk``  2325.149 ps (430.08 MHz)      10 ns
+=========  ========  ============================  ==========
+
+``aclk`` must be ``clk`` divided by two in the cluster's clock controller,
+with every rising edge of ``aclk`` on a rising edge of ``clk``. The AXI
+front end and the register file exchange data without synchronizers, and
+both clocks are created on their ports with the same origin and timed
+together. In the scan_shift mode both are pulsed together at 100 MHz.
+
+3.2 Insertion delay
+-------------------
+
+The insertion delay of each clock is the mean arrival at its registers on
+the final layout, with the extracted wires and 5% derates, as the sign-off
+clocks check measures it. It is listed in the following table.
+
+=====  ======  ========  =========  ===========
+Run    Corner  ``clk``   ``aclk``   aclk - clk
+=====  ======  ========  =========  ===========
+R13    SS      342.8 ps  339.0 ps   -3.8 ps
+R13    TT      252.7 ps  247.9 ps   -4.8 ps
+R13    FF      201.1 ps  194.8 ps   -6.3 ps
+E13    SS      353.1 ps  345.2 ps   -7.8 ps
+E13    TT      259.6 ps  252.1 ps   -7.5 ps
+E13    FF      206.2 ps  197.7 ps   -8.5 ps
+=====  ======  ========  =========  ===========
+
+The port budgets count from these means, so the cluster must balance its
+tree to each clock pin as to a sink of that insertion delay. The clock
+must reach the ``clk`` pin earlier than the cluster's registers at the
+producer, consumer and notification ports by the ``clk`` figure of each
+corner, and reach the ``aclk`` pin earlier than the AXI fabric's registers
+by the ``aclk`` figure. The earliest and latest register arrivals that the Liberty models
+carry are listed in section 7.4.
+
+3.3 Skew between the clock pins
+-------------------------------
+
+The block's two trees are balanced to each other inside, so the cluster
+must deliver ``clk`` and ``aclk`` to their pins with equal latency. A skew
+between the pins moves every path between the two clocks. When ``aclk``
+arrives later than ``clk``, the setup of paths from ``aclk`` to ``clk`` and
+the hold of paths from ``clk`` to ``aclk`` lose the skew. When it arrives
+earlier, the other two lose it. The worst slack of each kind, timed flat on
+the hand-off netlist and SPEF with the functional SDC, is listed in the
+following table.
+
+=====  ======  ==========  =========  ==========  =========
+Run    Corner  Setup,      Hold,      Setup,      Hold,
+               clk to      clk to     aclk to     aclk to
+               aclk        aclk       clk         clk
+=====  ======  ==========  =========  ==========  =========
+R13    SS      509.1 ps    50.7 ps    129.5 ps    103.8 ps
+R13    TT      684.7 ps    31.7 ps    417.0 ps    60.9 ps
+R13    FF      783.8 ps    17.4 ps    572.7 ps    36.9 ps
+E13    SS      493.3 ps    63.5 ps    96.9 ps     94.4 ps
+E13    TT      677.3 ps    39.5 ps    394.5 ps    55.7 ps
+E13    FF      778.8 ps    22.2 ps    556.5 ps    34.2 ps
+=====  ======  ==========  =========  ==========  =========
+
+``aclk`` may therefore arrive at most 17.4 ps after ``clk`` and at most
+36.9 ps before it on R13 (22.2 and 34.2 ps on E13), both bounds set by hold
+at FF. The binding paths run from the register file's read data to
+``s_axi_rdata`` and from the AXI request registers to the register file.
+The slacks include the sign-off uncertainty and derates, and were measured
+with ``scripts/clock_pin_skew.tcl`` on the views of R13 and E13.
 
 4. Resets
 =========
 
-``rst_n`` and ``aresetn`` are asynchronous active-low inputs, each
-synchronized inside by two flops. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. Either can be
-applied alone, with the outcomes of section 8 of the interface document.
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are
+asynchronous active-low inputs, each synchronized inside by two flops of
+its own clock (``eqm_reset_sync``). All flops use synchronous reset, so a
+reset takes effect only while its clock runs, and both clocks must run
+while either reset is low. The minimum lengths are listed in the following
+table. They cover the synchronizer, the pipelines, the clock gates (whose
+enables include the reset) and the crossing between the two clocks.
 
-5. Supply
-=========
+===========  ============================================  ==================
+Reset        Clears                                        Minimum low
+===========  ============================================  ==================
+``rst_n``    Every register on ``clk``                     16 ``clk`` cycles
+``aresetn``  The AXI slave and the registers that carry    8 ``aclk`` cycles
+             an access between the clocks
+===========  ============================================  ==================
 
-The block's supply pins are its M9 straps of ``VDD`` and ``VSS`` (1.6 um
-wide, 21.6 um pitch) and the M8 straps below them, which carry the supply
-alone. The cluster grid is expected to drop onto every M9 strap of the block,
-so the static drop inside the block stays within its share of the 3% limit.
-The drop figure of the sign-off run assumes feed points on every M9 strap.
-The eight SRAMs are taken at 3 mW for each 256x64 macro and 2 mW for each
-256x32 macro.
+Either reset can be applied alone. What each does at the ports is listed in
+the following table, and the interface specification, section 8, gives it
+cycle by cycle.
+
+=====================  ====================================================================
+Reset                  Outcome
+=====================  ====================================================================
+``rst_n`` alone        All queues become empty and every entry free. ``prod_ready``,
+                       ``cons_req_ready``, ``cons_rsp_valid``, ``doorbell_valid``, ``irq``
+                       and the AXI ready outputs are held low. An AXI access accepted but
+                       not yet answered ends with SLVERR. The SRAM contents are not
+                       cleared.
+``aresetn`` alone      The AXI slave is reset, and an access in progress gets no response.
+                       A write so abandoned may or may not take effect. The core domain
+                       and the event traffic are not disturbed.
+Both                   No port accepts a transfer until both are released. The first
+                       handshake after the release is served normally.
+=====================  ====================================================================
+
+In the scan_shift mode ``scan_mode`` bypasses both synchronizers, and both
+resets must be held high.
+
+5. Supply and power
+===================
+
+5.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps, listed in the following table.
+They run north to south over the core of each arm.
+
+=====  =====  ======  ========  ========  ==============================  ========
+Net    Layer  Straps  Width     Pitch     Strap centres                   Run
+=====  =====  ======  ========  ========  ==============================  ========
+VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R13, E13
+VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R13, E13
+=====  =====  ======  ========  ========  ==============================  ========
+
+Five straps of each net lie over the west arm (133.938 um long) and five
+over the south arm (65.969 um long). The M8 straps below them (1.6 um wide
+at 21.6 um pitch, running east to west) carry the supply alone, and the
+abstract LEF lists them as supply pins too. The grid below M8 is described
+in the flow document, section 6.
+
+5.2 Static drop
+---------------
+
+Sign-off computes the static drop at the workload's power (section 5.3)
+with ideal supplies: ``VDD`` over its 10 pin shapes on M9, and ``VSS`` over
+its 10 pin shapes on M9. Every M9 strap is thus held at the full supply
+along its whole length. The worst drop of each rail is listed in the
+following table, at the TT supply of 0.7 V.
+
+=====  =====  ======================  ==================================================
+Run    Rail   Worst drop              Where
+=====  =====  ======================  ==================================================
+R13    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+R13    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+E13    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+E13    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+=====  =====  ======================  ==================================================
+
+The limit of 3% per rail is shared between the block and the cluster,
+because their drops add. On R13 the block leaves 1.37% (9.6 mV) on VDD and
+0.93% (6.5 mV) on VSS for the cluster's grid up to the M9 straps (est.).
+That holds only if the cluster feeds every strap. A grid that reaches fewer
+straps, or only their ends, gives a larger drop inside the block, which was
+not analysed.
+
+5.3 Power
+---------
+
+Sign-off takes the power of the final netlist, with its extracted
+parasitics, on the testbench's sustained workload (``test=workload``,
+6,484.6 ns) in the functional mode at TT, with ``clk`` at the signed-off
+period. The activity comes from a simulation without cell delays, so
+glitch power is not counted. The power is listed in the following table.
+
+=====  ================  ==========  =========  =======  ================
+Run    Total             Clock tree  Registers  Logic    SRAMs
+=====  ================  ==========  =========  =======  ================
+R13    49.87 mW (est.)   3.70 mW     2.14 mW    4.34 mW  39.68 mW (est.)
+E13    50.20 mW (est.)   3.80 mW     2.15 mW    4.56 mW  39.69 mW (est.)
+=====  ================  ==========  =========  =======  ================
+
+For each SRAM, sign-off adds the specification's figure for analysis to
+what the typical-only fakeram Liberty gives. The power of each SRAM is
+listed in the following table.
+
+=====  ===================  ======  ============  ========  ==============
+Run    Macro                Count   Liberty       Added     Each
+=====  ===================  ======  ============  ========  ==============
+R13    ``fakeram_256x64``   4       2.46 mW       3.0 mW    5.46 mW (est.)
+R13    ``fakeram7_256x32``  4       2.46 mW       2.0 mW    4.46 mW (est.)
+E13    ``fakeram_256x64``   4       2.47 mW       3.0 mW    5.47 mW (est.)
+E13    ``fakeram7_256x32``  4       2.46 mW       2.0 mW    4.46 mW (est.)
+=====  ===================  ======  ============  ========  ==============
+
+The SRAMs take about 80% of the total, so the total and the static drop
+are estimates as well. Whether the added figure already covers what the
+Liberty gives was not checked, so the SRAM power may be counted high.
 
 6. Test
 =======
 
-In the scan_shift mode ``scan_mode`` and ``scan_en`` are held at 1 and both
-clocks run at 100 MHz in phase. The 16 chains run from ``scan_in[n]`` to
-``scan_out[n]``. Chain 15 holds only the ``aclk`` flops (55), and chains 0
-to 14 hold 658 or 659 ``clk`` flops each. Every scan flop is an ``SDFH``
-cell, whose only output is inverted, so a chain inverts its data at every
-hop. ``scan_shift.sh`` gives each chain's parity. In function both test
-inputs are tied to 0.
+Every flop is an ``SDFH`` scan flop, stitched into 16 chains from
+``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds the ``aclk`` flops alone,
+so no chain changes clock and no lockup latch is needed. The ``SDFH`` cell
+has only an inverted output, so each flop inverts the data, and a chain of
+odd parity returns its pattern inverted. The chains of R13's final layout
+are listed in the following table.
+
+====================  =======  =======  ======  ========
+Chains                Clock    Flops    Parity  Run
+====================  =======  =======  ======  ========
+0 to 6, 8 to 13       clk      658      0       R13
+7, 14                 clk      659      1       R13
+15                    aclk     55       1       R13
+====================  =======  =======  ======  ========
+
+The inputs take the values of the following table in the scan_shift mode.
+
+======================  ==================================================
+Port                    Shift
+======================  ==================================================
+``scan_mode``           1, bypasses both reset synchronizers
+``scan_en``             1, selects ``SI`` at every flop and opens every
+                        clock gate
+``clk``, ``aclk``       Pulsed together at 100 MHz
+``rst_n``, ``aresetn``  1
+``scan_in[15:0]``       Chain data, 2.5 ns budget (section 2.2)
+======================  ==================================================
+
+A load takes 659 cycles, 6.59 us at 100 MHz. In function ``scan_mode`` and
+``scan_en`` must be held at 0, ``scan_in`` is ignored and ``scan_out`` is
+unobserved. ``scripts/scan_shift.sh`` traces the chains from the final
+netlist and simulates a shift through every one of them (R13: pass, 9,927
+flops). Shift timing is judged by sign-off in the scan_shift mode (R13:
+setup +54.7 ps and hold +0.4 ps at SS). Capture was not simulated, no test
+patterns were generated, and the chains of E13 were not simulated.
 
 7. Hand-off views
 =================
@@ -191,20 +493,21 @@ on R13 and 15.7 ps on E13 (``s_axi_awready``), so hold at the level above
 on paths from the block's outputs is optimistic by that much unless it is
 timed flat with ``eqm.v`` and ``eqm.spef``.
 
-The insertion delays are listed in the following table, in ps, with the
-earliest and latest of the model (rising edge, without derates) and the
-mean from which the budgets count (5% derates).
+The insertion delays of the model are the earliest and latest register
+arrivals, for a rising edge and without derates. They are listed in the
+following table in ps. The mean from which the budgets count, with 5%
+derates, is given in section 3.2.
 
-=====  ======  =======  ========  =======  ========  =========  ========
-Run    Corner  clk min  clk mean  clk max  aclk min  aclk mean  aclk max
-=====  ======  =======  ========  =======  ========  =========  ========
-R13    SS      268.1    342.8     360.7    321.7     339.0      346.0
-R13    TT      200.0    252.7     270.5    235.5     247.9      251.9
-R13    FF      161.1    201.1     226.4    185.4     194.8      197.1
-E13    SS      277.8    353.1     380.7    325.9     345.2      354.2
-E13    TT      206.7    259.6     286.3    238.5     252.1      257.4
-E13    FF      166.2    206.2     233.9    187.6     197.7      201.0
-=====  ======  =======  ========  =======  ========  =========  ========
+=====  ======  =======  =======  ========  ========
+Run    Corner  clk min  clk max  aclk min  aclk max
+=====  ======  =======  =======  ========  ========
+R13    SS      268.1    360.7    321.7     346.0
+R13    TT      200.0    270.5    235.5     251.9
+R13    FF      161.1    226.4    185.4     197.1
+E13    SS      277.8    380.7    325.9     354.2
+E13    TT      206.7    286.3    238.5     257.4
+E13    FF      166.2    233.9    187.6     201.0
+=====  ======  =======  =======  ========  ========
 
 Every port is registered at a flop, so no arc of the model passes through
 an SRAM, and none rests on the typical-only fakeram views.

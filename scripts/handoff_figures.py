@@ -125,6 +125,8 @@ report = json.loads((signoff_dir / "report.json").read_text())
 figures = report["figures"]
 checks = report["checks"]
 print(f"==== {run}: sign-off {signoff_dir} ({report['verdict']}) ====")
+print(f"standard cell area {figures['cell_area_um2']:.1f} um2, placed cells {figures['placed_cells']}, "
+      f"macro area {figures['macro_area_um2']:.1f} um2")
 
 print("mean clock arrival at the registers, func, ps (5% derates)")
 for corner in ("SS", "TT", "FF"):
