@@ -525,3 +525,69 @@ the worst slack with the sign-off drivers and loads. On R13 and E13 the
 setup and hold arcs equal the flat ones to 0.1 ps, clock-to-output is 0.2
 to 0.6 ps early, and the worst slack of every mode and corner is within
 0.65 ps of sign-off's.
+
+8. Kit update ECO
+=================
+
+After sign-off the kit bans SLVT sequential cells and every AOI or OAI cell
+with four logic inputs, and raises the unit wire capacitance of M1 to M7 by
+12%. The ECO absorbs both on the frozen routed database, and its views are
+built with ``make eco-views`` under the derived extraction rules (section
+7.1). The kit update ECO document gives the steps. What the ECO of run E13
+changed on R13 is listed in the following table.
+
+====================================  ===========================================  ========
+Change                                Extent                                       Run
+====================================  ===========================================  ========
+Banned cells replaced                 591 four-input AOI and OAI cells, each       E13
+                                      by its AO or OA twin and an inverter in
+                                      place (560 ``OAI22x1``, 23 ``AOI211x1``
+                                      and 8 ``AOI22x1``). R13 held no SLVT
+                                      sequential cell.
+Timing repair                         1,315 cells and 2,883 nets changed, then     E13
+                                      45 threshold swaps after routing
+Routing                               Whole design routed again inside the kept    E13
+                                      guides
+Kept standard cells in place          99.99% (54,127 of 54,130)                    E13
+Macros, pins, outline                 Unchanged                                    E13
+====================================  ===========================================  ========
+
+For the cluster the ECO changes the netlist, the SPEF, the GDS and the
+timing models, but not the abstract's pins or outline. Its effect on the
+figures of this document is given by the E13 rows of each table: the
+insertion delay rises by 10.3 ps at SS on ``clk`` (section 3.2), and the
+power rises by 0.33 mW (section 5.3). E13 failed sign-off on hold at FF
+(-2.4 ps on one scan hop between queues 40 and 41), on one register clock
+pin (76.9 ps at TT against 60 ps) and on data slew (59 pins, up to
+375.1 ps at FF). Later ECO runs on R13 changed how the ECO routes, and
+their figures are given in the kit update ECO document, section 5. None of
+them has passed sign-off.
+
+9. Open items
+=============
+
+The following items are open for integration.
+
+1. The block is not signed off, and the figures of this document are those
+   of R13 and E13. The next recorded sign-off run of the present flow, and
+   of the ECO on it, replaces each table row. ``scripts/handoff_figures.py``
+   and ``scripts/clock_pin_skew.tcl`` give the new rows.
+2. The fakerams have typical-only timing views and no layout. Their timing
+   is derated by 10% at every corner, their power is the Liberty's plus the
+   specification's figure for analysis, and the SRAM cells of the GDS are
+   empty. Power and static drop are estimates until real SRAM views exist.
+3. The static drop assumes every M9 strap fed at the full supply. The
+   cluster's grid and its share of the 3% limit have not been analysed
+   together.
+4. The Liberty gives each output one clock-to-output arc, so hold at the
+   level above on paths from the block's outputs is optimistic by up to
+   15.9 ps at FF (section 7.4). Only the ``func`` mode has a Liberty.
+5. The skew between the clock pins (section 3.3) was measured on the views
+   of R13 and E13 only, with the block's own drivers and loads.
+6. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
+   the GDS's metal to the cell pins, with no device extraction (the kit has
+   no LVS deck) and the fakerams as black boxes. Its DRC deck ran on 62 of
+   the die's 308 windows (R13).
+7. The input driver, the output load, the functional ``scan_out`` budget
+   and the scan_shift budgets are the block's own choice (section 2.2).
+8. No test patterns were generated, and capture was not simulated.
