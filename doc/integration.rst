@@ -554,14 +554,12 @@ Macros, pins, outline                 Unchanged                                 
 
 For the cluster the ECO changes the netlist, the SPEF, the GDS and the
 timing models, but not the abstract's pins or outline. Its effect on the
-figures of this document is given by the E13 rows of each table: the
-insertion delay rises by 10.3 ps at SS on ``clk`` (section 3.2), and the
-power rises by 0.33 mW (section 5.3). E13 failed sign-off on hold at FF
-(-2.4 ps on one scan hop between queues 40 and 41), on one register clock
-pin (76.9 ps at TT against 60 ps) and on data slew (59 pins, up to
-375.1 ps at FF). Later ECO runs on R13 changed how the ECO routes, and
-their figures are given in the kit update ECO document, section 5. None of
-them has passed sign-off.
+figures of this document is given by the E13 rows of each table. E13
+failed sign-off on hold at FF (-2.4 ps on one scan hop between queues 40
+and 41), on one register clock pin (76.9 ps at TT against 60 ps) and on
+data slew (59 pins, up to 375.1 ps at FF). Later ECO runs on R13 changed
+how the ECO routes, and their figures are given in the kit update ECO
+document, section 5. None of them has passed sign-off.
 
 9. Open items
 =============
@@ -572,22 +570,22 @@ The following items are open for integration.
    of R13 and E13. The next recorded sign-off run of the present flow, and
    of the ECO on it, replaces each table row. ``scripts/handoff_figures.py``
    and ``scripts/clock_pin_skew.tcl`` give the new rows.
-2. The fakerams have typical-only timing views and no layout. Their timing
-   is derated by 10% at every corner, their power is the Liberty's plus the
-   specification's figure for analysis, and the SRAM cells of the GDS are
-   empty. Power and static drop are estimates until real SRAM views exist.
+2. The fakerams have typical-only timing views and no layout, so their
+   timing is derated by 10% at every corner and their cells in the GDS are
+   empty. Power and static drop (section 5) are estimates until real SRAM
+   views exist.
 3. The static drop assumes every M9 strap fed at the full supply. The
    cluster's grid and its share of the 3% limit have not been analysed
    together.
 4. The Liberty gives each output one clock-to-output arc, so hold at the
-   level above on paths from the block's outputs is optimistic by up to
-   15.9 ps at FF (section 7.4). Only the ``func`` mode has a Liberty.
+   level above on paths from the block's outputs is optimistic by the
+   spread given in section 7.4. Only the ``func`` mode has a Liberty.
 5. The skew between the clock pins (section 3.3) was measured on the views
    of R13 and E13 only, with the block's own drivers and loads.
 6. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
-   no LVS deck) and the fakerams as black boxes. Its DRC deck ran on 62 of
-   the die's 308 windows (R13).
+   no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
+   on 62 of the die's 308 windows (R13).
 7. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 8. No test patterns were generated, and capture was not simulated.
