@@ -9,34 +9,30 @@ and interrupts, and an AXI4-Lite slave on a divided clock reaches thresholds,
 masks and status. The block is implemented flat on ASAP7 for 860.16 MHz at
 SS (0.63 V, 100 C) with 5% on-chip variation, in an L-shaped outline.
 
-![Routed design, run R13](runs/eqm_route.png)
+![Routed design, run R17](runs/eqm_route.png)
 
-The picture shows run R13 after detailed routing, M2 to M7: the L, the
+The picture shows run R17 after detailed routing, M2 to M7: the L, the
 descriptor SRAMs along the north edge of the west arm and the link SRAMs
-under the notch, with the densest wiring over the queue table in the south
-arm.
+at the east end of the south arm, with the densest wiring over the queue
+table in the south arm.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-are at full size, and the RTL is frozen at commit `8691377`, with the
-outline below fixed in `flow/floorplan.tcl`. The signed-off figures in the
-table are those of run R13 (flow of commit `a8e162d`) and of the kit update
-ECO on it (E13), the last runs whose sign-off was recorded
-(`runs/signoff.csv`). R13 passes every check but data slew at FF, and E13
-misses hold, one clock pin and data slew.
-
-Since then the flow plans what R13 and E13 repaired after routing (runs R14
-to R16, `runs/r14_planned_trees.rst`): a `scan_en` buffer tree built at
-placement, clock leaves moved, sized and split at the tree, SRAM clock taps
-chosen by their measured lead, setup margins of 40, 35 and 30 ps at the
-tree, global route and routed repair (plan, section 7.5), and a routed
-repair that routes only the nets it changes (runs E15 and E16,
-`runs/eco15_incremental_route.rst`). On R14, data slew passes at every
-corner, and R16's flow figures after routing are +30.1 ps of setup at SS
-and +2.5 ps of hold at FF. A clean `make signoff` of the present flow is
-the next recorded run. Each figure names its run; `runs/runs.rst` gives
-the commit of each run.
+The frozen design passes the sign-off command but is **not signed off**,
+because one of the project's own checks fails. Run R17 is `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `1e7de71` with
+`build/` empty (`runs/r17_clean_signoff.rst`). It rebuilt every stage to
+GDS and gave `SIGNOFF PASS eqm: 27 passed` (`runs/excerpts/r17_signoff.txt`,
+figures in `runs/signoff.csv`). Scan shift, SLVT share, floorplan and the
+four-state run pass; the clock report fails on the register spread at SS
+(202.2 ps against 116.3 ps, from one SRAM tap 142 ps ahead of the mean)
+and on the `aclk` balance (11.7 ps against 10 ps), as `signoff/pending`
+lists. The kit update ECO on R17 (E17) is part of the same run and had
+not finished when this was written; the ECO figures below are those of
+E13 and E16 on R13. The RTL is frozen at commit `8691377`, with the
+outline fixed in `flow/floorplan.tcl`. Each figure names its run;
+`runs/runs.rst` gives the commit of each run. CI passed in a clean clone
+at commit `a9927b3`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,22 +47,22 @@ the commit of each run.
 | Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R01 |
 | Starting utilization over the L | 52% | 52.09% | R02 |
 | Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
-| Global route overflow | 0 | 0 | R10, R14, R16 |
-| Detailed route markers | 0 | 0 after seven passes | R13, R14, R16 |
-| Setup WNS, extracted, SS | >= 0 ps | +5.5 ps (`func`), +54.7 ps (`scan_shift`) | R13, sign-off |
-| Hold WNS, extracted | >= 0 ps | +1.9 ps (`func`, FF), +0.4 ps (`scan_shift`, SS) | R13, sign-off |
-| Clock pin slew at TT, worst pin | <= 60 ps | 58.5 ps | R13, sign-off |
-| Data slew | <= 320 ps | 324.4 ps at FF on 12 pins (R13); passes at every corner and mode (R14) | R13, R14, sign-off |
-| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the M9 pins) | R13, sign-off |
-| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 342.8 ps, 339.0 ps | R13, final layout, extracted |
-| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 83.1 ps | R13, as above |
-| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | 3.8 ps at SS, 6.3 ps at FF | R13, as above |
-| SLVT share | <= 28% of cells | 3.35% | R13, final layout |
-| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R13 |
-| DRC, LVS | clean | clean (DRC on 62 of 308 windows) | R13, sign-off |
+| Global route overflow | 0 | 0 | R17 |
+| Detailed route markers | 0 | 0 after eight passes | R17 |
+| Setup WNS, extracted, SS | >= 0 ps (plan: +30 ps) | +29.9 ps (`func`), +43.9 ps (`scan_shift`) | R17, sign-off |
+| Hold WNS, extracted | >= 0 ps (plan: +8 ps) | +5.1 ps (`func` and `scan_shift`, FF), +8.4 ps (`scan_shift`, SS) | R17, sign-off |
+| Clock pin slew at TT, worst pin | <= 60 ps (plan: 53 ps) | 49.8 ps | R17, sign-off |
+| Data slew, worst pin | <= 320 ps | 287.2 ps at FF | R17, sign-off |
+| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the ten M9 pins of each rail; estimate) | R17, sign-off |
+| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 351.3 ps, 339.6 ps | R17, own clock report |
+| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | FAIL: 202.2 ps with the SRAM pins, 105.3 ps for the registers alone | R17, as above |
+| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | FAIL: 11.7 ps at SS, 11.2 ps at FF | R17, as above |
+| SLVT share | <= 28% of cells | 3.39% | R17, final layout |
+| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R17 |
+| DRC, LVS | clean | clean (DRC on 62 of 308 windows) | R17, sign-off |
 | Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.99% | E13, E15, E16 |
 | Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 76.9 ps (E13); passes (E16) | E13, E16, sign-off |
-| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% | E13, sign-off |
+| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E13, sign-off |
 | Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | FAIL: shift hold -4.6 ps (SS), data slew 374.2 ps | E16, sign-off |
 
 ## Build and test
@@ -111,30 +107,33 @@ Other targets are listed in the following table.
 
 ## Open items
 
-- A clean `make signoff` of the present flow (frozen design and ECO) has
-  not yet finished, so none of the flow changes since R13 are signed off.
-- The routed repair still splits clock leaves over 57 ps at TT when the
-  clock slew step lists any (R16: three leaves, 57.5 to 60.7 ps), and the
-  hold repair then judges the split leaf on its placement estimate: R16's
-  one hold endpoint under +9.5 ps at FF (+2.45 ps) sits on such a leaf. The
-  tree stage now moves leaf buffers to their sinks' centre so that no
-  split is needed, which R16 did not yet have.
-- The plan's hold target after routing (+8 ps in every mode and corner) was
-  not met by R16's flow figures (+2.5 ps at FF).
+- The own clock report fails on R17 (`signoff/pending`): one SRAM tap
+  (bank 2's descriptor SRAM) put its clock 142 ps ahead of the mean, since
+  the tree stage accepted leads of 60 to 140 ps, and the `aclk` balance
+  stops in steps of about 25 ps. The SRAM lead window must narrow to about
+  25 to 50 ps and the balance needs a finer last step. A clean `make
+  signoff` must then run again.
+- The plan's margins after routing (section 7.5) are met for setup in
+  `func` (+29.9 ps, 0.1 ps short) but not for hold (+5.1 ps at FF against
+  +8 ps, on a scan hop).
+- The routed repair still split two clock leaves of R17 (61.4 and 58.3 ps
+  at TT before the split), whose nets drive flops and a lower-level buffer
+  and were not treated as leaves by the tree stage. A trial that counts
+  them has not been routed.
 - The worst setup paths end on clock gate enables, whose clock pins the
   tree builder places ahead of the registers behind them (R13: 212.7 ps
   against 333.2 ps at SS). The flow carries that by margin; the gates'
   lead is not reduced.
-- The kit update ECO (E16, on R13) misses shift hold at SS (-4.6 ps on the
-  `scan_in[6]` chain input, whose kept wire's coupling changed) and data
-  slew on nets that its first repair sized on placement estimates. The ECO
-  now repairs a second time on the extraction of its first routes; that has
-  not yet run.
+- The kit update ECO was last signed off on R13 (E16): shift hold -4.6 ps
+  at SS and data slew on nets that its first repair sized on placement
+  estimates. The ECO now repairs a second time on the extraction of its
+  first routes; E17 on R17 runs it.
 - The detailed router stopped once on an untouched pin without access point
   (`DRT-1231`, E16); the routing rounds cleared it, and its cause is not
   known.
-- The hand-off views were last built from R13 and E13 and are not
-  committed; `make views` and `make eco-views` rebuild them. The Liberty
+- The hand-off views of R17 were built by its run and are not committed;
+  `make views` and `make eco-views` rebuild them. The integration notes
+  (`doc/integration.rst`) still carry R13's and E13's figures. The Liberty
   gives each output one clock-to-output value, so hold at the level above
   on paths from the block's outputs is optimistic by up to 15.9 ps at FF
   (`runs/views_handoff.rst`), and only the `func` mode has a Liberty.
