@@ -32,7 +32,7 @@ not finished when this was written; the ECO figures below are those of
 E13 and E16 on R13. The RTL is frozen at commit `8691377`, with the
 outline fixed in `flow/floorplan.tcl`. Each figure names its run;
 `runs/runs.rst` gives the commit of each run. CI passed in a clean clone
-at commit `a9927b3`.
+at commit `1bb104b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
