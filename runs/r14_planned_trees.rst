@@ -2,9 +2,9 @@
 .. r14_planned_trees.rst : planned scan_en and clock leaves, margins, R14 and R15
 .. ----------------------------------------------------------------------------
 
-=====================================================
-R14 and R15 Planned trees, SRAM taps and stage margins
-=====================================================
+======================================================
+R14 to R16 Planned trees, SRAM taps and stage margins
+======================================================
 
 1. Start
 ========

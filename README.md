@@ -18,21 +18,22 @@ table in the south arm.
 
 ## Status
 
-The frozen design passes the sign-off command but is **not signed off**,
-because one of the project's own checks fails. Run R17 is `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `1e7de71` with
-`build/` empty (`runs/r17_clean_signoff.rst`). It rebuilt every stage to
-GDS and gave `SIGNOFF PASS eqm: 27 passed` (`runs/excerpts/r17_signoff.txt`,
-figures in `runs/signoff.csv`). Scan shift, SLVT share, floorplan and the
-four-state run pass; the clock report fails on the register spread at SS
-(202.2 ps against 116.3 ps, from one SRAM tap 142 ps ahead of the mean)
-and on the `aclk` balance (11.7 ps against 10 ps), as `signoff/pending`
-lists. The kit update ECO on R17 (E17) is part of the same run and had
-not finished when this was written; the ECO figures below are those of
-E13 and E16 on R13. The RTL is frozen at commit `8691377`, with the
-outline fixed in `flow/floorplan.tcl`. Each figure names its run;
-`runs/runs.rst` gives the commit of each run. CI passed in a clean clone
-at commit `1bb104b`.
+Both levels pass the sign-off command, and neither is **signed off**,
+because one of the project's own checks fails on both. Run R17 is `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `1e7de71`
+with `build/` empty (`runs/r17_clean_signoff.rst`), and E17 is the kit
+update ECO in the same run (`runs/e17_clean_eco.rst`). The run rebuilt
+every stage to GDS and the ECO, and gave `SIGNOFF PASS eqm: 27 passed`
+and `SIGNOFF PASS eqm_eco: 28 passed` (`runs/excerpts/r17_signoff.txt`,
+`runs/excerpts/e17_signoff.txt`, figures in `runs/signoff.csv`). Scan
+shift, SLVT share, floorplan and the four-state run pass at both levels.
+The clock report fails at both on the register spread at SS (202.2 and
+213.4 ps against 116.3 ps, from one SRAM tap 142 ps ahead of the mean) and
+on the `aclk` balance (11.7 and 16.2 ps against 10 ps), so `make signoff`
+ended with an error; `signoff/pending` lists both. The RTL is frozen at
+commit `8691377`, with the outline fixed in `flow/floorplan.tcl`. Each
+figure names its run; `runs/runs.rst` gives the commit of each run. CI
+passed in a clean clone at commit `1bb104b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,10 +61,13 @@ at commit `1bb104b`.
 | SLVT share | <= 28% of cells | 3.39% | R17, final layout |
 | Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R17 |
 | DRC, LVS | clean | clean (DRC on 62 of 308 windows) | R17, sign-off |
-| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.99% | E13, E15, E16 |
-| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 76.9 ps (E13); passes (E16) | E13, E16, sign-off |
-| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E13, sign-off |
-| Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | FAIL: shift hold -4.6 ps (SS), data slew 374.2 ps | E16, sign-off |
+| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.98% | E17, `scripts/check_eco.py` |
+| Kit update ECO: setup and hold WNS | >= 0 ps | +11.1 ps (`func`, SS), +6.0 ps (FF, both modes) | E17, sign-off |
+| Kit update ECO: untouched endpoints against R17 under the scaled RC | within a few ps | worst hold at FF +6.0 ps against +6.3 ps; near-critical moves -9.2 to +99.4 ps (setup), -6.8 to +9.4 ps (hold, FF) | E17, `scripts/untouched_paths.tcl` |
+| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 54.4 ps | E17, sign-off |
+| Kit update ECO: data slew, worst pin | <= 320 ps | 301.0 ps at FF | E17, sign-off |
+| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E17, sign-off |
+| Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own clock report fails | E17 |
 
 ## Build and test
 
@@ -124,13 +128,13 @@ Other targets are listed in the following table.
   tree builder places ahead of the registers behind them (R13: 212.7 ps
   against 333.2 ps at SS). The flow carries that by margin; the gates'
   lead is not reduced.
-- The kit update ECO was last signed off on R13 (E16): shift hold -4.6 ps
-  at SS and data slew on nets that its first repair sized on placement
-  estimates. The ECO now repairs a second time on the extraction of its
-  first routes; E17 on R17 runs it.
-- The detailed router stopped once on an untouched pin without access point
-  (`DRT-1231`, E16); the routing rounds cleared it, and its cause is not
-  known.
+- The kit update ECO (E17) passes sign-off with two repair passes, the
+  second on the extraction of the first pass's routes. Near-critical
+  endpoints that it left alone still move by up to 9 ps of setup and 7 ps
+  of hold, through the coupling of rerouted neighbours.
+- The detailed router stopped on an untouched pin without access point
+  (`DRT-1231`) in E16 and again in E17, each time on its first round; the
+  second round cleared it, and its cause is not known.
 - The hand-off views of R17 were built by its run and are not committed;
   `make views` and `make eco-views` rebuild them. The integration notes
   (`doc/integration.rst`) still carry R13's and E13's figures. The Liberty
