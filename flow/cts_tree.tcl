@@ -42,19 +42,26 @@ set_propagated_clock [all_clocks]
 # under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
 # therefore sized by that span, and one over 50 um is split in two, the
 # far half on a new buffer fed from the same net.
+# A leaf here is a clock net that drives registers, clock gates or macros,
+# whether or not it also drives a buffer of a lower level. The builder
+# mixes them: queue 24's tail leaf fed ten flops and a BUFx4 and was left
+# alone at 58 um, the worst clock pin of the routed design (61.4 ps at TT).
 proc leaf_sinks {net} {
   set driver ""
   set sinks {}
+  set registers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return {}
-    } else {
-      lappend sinks $iterm
+      continue
+    }
+    lappend sinks $iterm
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
     }
   }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || $registers == 0
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return {}
   }
   return [list $driver $sinks]
@@ -79,6 +86,7 @@ proc split_far_half {block driver sinks suffix} {
   lassign [$buffer getLocation] buffer_x buffer_y
   set ordered {}
   foreach iterm $sinks {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend ordered [list $iterm [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y]
   }
