@@ -155,8 +155,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       [$driver getInst] swapMaster [dict get $leaf_masters 12]
       split_far_half $block $driver $sinks far$pass
       incr split_count
-      lassign [leaf_sinks $net] driver sinks
-      incr moves [centre_driver $driver $sinks]
+      set leaf [leaf_sinks $net]
+      if {$leaf ne {}} {
+        incr moves [centre_driver {*}$leaf]
+      }
     }
   }
   incr splits $split_count
