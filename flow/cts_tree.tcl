@@ -222,10 +222,13 @@ proc mean_arrival {clock} {
 # clk branch net. A net behind a clock gate never serves. Nets 80 to 150 ps
 # ahead of the mean flop left one descriptor SRAM 1.9 ps after the mean once
 # routed (run R13), since the wire of up to 78 um to the buffer came on top.
-# The nearest net is therefore taken whose tap puts the SRAM pin 60 to 140 ps
-# ahead of the mean register arrival at SS on the placement estimate. A
-# BUFx12 at the branch's driver, driving the long wire to the pin, left the
-# SRAM clock pins at 61 to 128 ps of slew at TT once routed (run R14).
+# The nearest net is therefore taken whose tap puts the SRAM pin 25 to 50 ps
+# ahead of the mean register arrival at SS on the placement estimate, which
+# the routed design kept within a few ps (run R17). A window of 60 to 140 ps
+# there let one SRAM run 142 ps ahead, and its pin, which counts among the
+# clock sinks, took the spread to 202 ps. A BUFx12 at the branch's driver,
+# driving the long wire to the pin, left the SRAM clock pins at 61 to 128 ps
+# of slew at TT once routed (run R14).
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -254,7 +257,7 @@ foreach net [$block getNets] {
   set cell [$source getInst]
   if {![string match BUF* [[$cell getMaster] getName]] || ![free_clk_branch $net]} continue
   set arrival [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
-  if {$arrival < $target - 260.0 || $arrival > $target - 100.0} continue
+  if {$arrival < $target - 200.0 || $arrival > $target - 60.0} continue
   lappend taps [list $net {*}[$cell getLocation] $arrival]
 }
 
@@ -280,14 +283,14 @@ foreach sram $srams {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set lead [expr {$target - [get_property [get_pins [$sram getName]/clk] arrival_max_rise]}]
-    if {$lead >= 60.0 && $lead <= 140.0} {
+    if {$lead >= 25.0 && $lead <= 50.0} {
       set placed 1
       break
     }
     [$buffer findITerm A] disconnect
   }
   if {!$placed} {
-    error "no clock tap puts [$sram getName] 60 to 140 ps ahead of the registers"
+    error "no clock tap puts [$sram getName] 25 to 50 ps ahead of the registers"
   }
   puts [format "sram clock tap: %s on %s at %.1f ps, %.1f um away, pin %.1f ps ahead" \
     [$sram getName] [$net getName] $arrival [expr {$distance / double($dbu)}] $lead]
@@ -302,14 +305,17 @@ estimate_parasitics -placement
 # The builder balances each clock on its own, and the small aclk tree came
 # out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
 # front end into the register file. Buffers at the aclk root bring its mean
-# register arrival up to that of clk.
+# register arrival up to that of clk, BUFx4 stages of about 25 ps and then
+# BUFx2 stages for the rest. With BUFx4 alone the balance stopped 7.8 ps
+# short, and the routed design then read 11.7 ps (run R17).
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
 for {set stage 0} {$stage < 24} {incr stage} {
   set gap [expr {$target - [mean_arrival aclk]}]
   puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
-  if {$gap < 10.0} break
-  insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
+  if {$gap < 4.0} break
+  set cell [expr {$gap >= 20.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  insert_buffer -net $aclk_net -buffer_cell $cell \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
 }
