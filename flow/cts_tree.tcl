@@ -304,20 +304,39 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The builder balances each clock on its own, and the small aclk tree came
 # out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
-# front end into the register file. Buffers at the aclk root bring its mean
-# register arrival up to that of clk, BUFx4 stages of about 25 ps and then
-# BUFx2 stages for the rest. With BUFx4 alone the balance stopped 7.8 ps
-# short, and the routed design then read 11.7 ps (run R17).
+# front end into the register file. BUFx4 stages of about 25 ps at the aclk
+# root bring its mean register arrival up to that of clk, and then stages
+# that drive only the next stage become BUFx2, a few ps each, for the rest.
+# With BUFx4 alone the balance stopped 7.8 ps short, and the routed design
+# then read 11.7 ps (run R17). A BUFx2 at the root, driving the tree, added
+# 32 ps.
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
-for {set stage 0} {$stage < 24} {incr stage} {
+set stage 0
+while {$stage < 24} {
   set gap [expr {$target - [mean_arrival aclk]}]
   puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
-  if {$gap < 4.0} break
-  set cell [expr {$gap >= 20.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-  insert_buffer -net $aclk_net -buffer_cell $cell \
+  if {$gap < 20.0} break
+  insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
+  incr stage
+}
+set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+set coarse_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+for {set index [expr {$stage - 1}]} {$index >= 1} {incr index -1} {
+  if {$gap < 4.0} break
+  set buffer [get_cells aclk_delay_$index]
+  replace_cell $buffer $fine_cell
+  estimate_parasitics -placement
+  set next [expr {$target - [mean_arrival aclk]}]
+  if {$next < -4.0} {
+    replace_cell $buffer $coarse_cell
+    estimate_parasitics -placement
+    break
+  }
+  set gap $next
+  puts "aclk balance: aclk_delay_$index to BUFx2, aclk $gap ps ahead of clk"
 }
 
 # ----------------------------------------------------------------------------
