@@ -313,6 +313,7 @@ estimate_parasitics -placement
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
 set stage 0
+set chain {}
 while {$stage < 24} {
   set gap [expr {$target - [mean_arrival aclk]}]
   puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
@@ -320,13 +321,16 @@ while {$stage < 24} {
   insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
+  # insert_buffer appends a number to the name, so the stage is found as
+  # the load of the port.
+  lappend chain [get_cells -of_objects [get_pins -of_objects $aclk_net -filter "direction == input"]]
   incr stage
 }
 set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
 set coarse_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 for {set index [expr {$stage - 1}]} {$index >= 1} {incr index -1} {
   if {$gap < 4.0} break
-  set buffer [get_cells aclk_delay_$index]
+  set buffer [lindex $chain $index]
   replace_cell $buffer $fine_cell
   estimate_parasitics -placement
   set next [expr {$target - [mean_arrival aclk]}]
@@ -336,7 +340,7 @@ for {set index [expr {$stage - 1}]} {$index >= 1} {incr index -1} {
     break
   }
   set gap $next
-  puts "aclk balance: aclk_delay_$index to BUFx2, aclk $gap ps ahead of clk"
+  puts "aclk balance: [get_full_name $buffer] to BUFx2, aclk $gap ps ahead of clk"
 }
 
 # ----------------------------------------------------------------------------
