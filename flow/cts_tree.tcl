@@ -323,11 +323,11 @@ while {$stage < 24} {
   estimate_parasitics -placement
   # insert_buffer appends a number to the name, so the stage is found as
   # the load of the port.
-  set loads [get_pins -of_objects $aclk_net -filter "direction == input"]
+  set loads [[[$block findBTerm aclk] getNet] getITerms]
   if {[llength $loads] != 1} {
     error "aclk port net has [llength $loads] loads after stage $stage"
   }
-  lappend chain [lindex [get_cells -of_objects $loads] 0]
+  lappend chain [lindex [get_cells [[[lindex $loads 0] getInst] getName]] 0]
   incr stage
 }
 set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
