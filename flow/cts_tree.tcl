@@ -305,46 +305,43 @@ estimate_parasitics -placement
 # The builder balances each clock on its own, and the small aclk tree came
 # out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
 # front end into the register file. BUFx4 stages of about 25 ps at the aclk
-# root bring its mean register arrival up to that of clk, and then stages
-# that drive only the next stage become BUFx2, a few ps each, for the rest.
-# With BUFx4 alone the balance stopped 7.8 ps short, and the routed design
-# then read 11.7 ps (run R17). A BUFx2 at the root, driving the tree, added
-# 32 ps.
+# root bring its mean register arrival up to that of clk and one stage past
+# it. Stages that drive only the next stage then become BUFx2, which is
+# about 7 ps faster there, until aclk is within 3.5 ps of clk. With BUFx4
+# alone the balance stopped 7.8 ps short, and the routed design then read
+# 11.7 ps (run R17).
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
 set stage 0
-set chain {}
 while {$stage < 24} {
   set gap [expr {$target - [mean_arrival aclk]}]
   puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
-  if {$gap < 20.0} break
+  if {$gap <= 0.0} break
   insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
-  # insert_buffer appends a number to the name, so the stage is found as
-  # the load of the port.
-  set loads [[[$block findBTerm aclk] getNet] getITerms]
-  if {[llength $loads] != 1} {
-    error "aclk port net has [llength $loads] loads after stage $stage"
-  }
-  lappend chain [lindex [get_cells [[[lindex $loads 0] getInst] getName]] 0]
   incr stage
 }
+
+# The chain from the port, each stage found as the only load of the net
+# before it, since insert_buffer appends a number to the names
+set chain {}
+set net [[$block findBTerm aclk] getNet]
+while {1} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} break
+  set cell [[lindex $loads 0] getInst]
+  if {![string match aclk_delay_* [$cell getName]]} break
+  lappend chain $cell
+  set net [[$cell findITerm Y] getNet]
+}
 set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
-set coarse_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
-for {set index [expr {$stage - 1}]} {$index >= 1} {incr index -1} {
-  if {$gap < 4.0} break
-  set buffer [lindex $chain $index]
-  replace_cell $buffer $fine_cell
+foreach cell [lrange $chain 0 end-1] {
+  if {$gap >= -3.5} break
+  replace_cell [lindex [get_cells [$cell getName]] 0] $fine_cell
   estimate_parasitics -placement
-  set next [expr {$target - [mean_arrival aclk]}]
-  if {$next < -4.0} {
-    replace_cell $buffer $coarse_cell
-    estimate_parasitics -placement
-    break
-  }
-  set gap $next
-  puts "aclk balance: [get_full_name $buffer] to BUFx2, aclk $gap ps ahead of clk"
+  set gap [expr {$target - [mean_arrival aclk]}]
+  puts "aclk balance: [$cell getName] to BUFx2, aclk $gap ps ahead of clk"
 }
 
 # ----------------------------------------------------------------------------
