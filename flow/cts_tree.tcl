@@ -328,7 +328,12 @@ while {$stage < 24} {
 set chain {}
 set net [[$block findBTerm aclk] getNet]
 while {1} {
-  set loads [$net getITerms]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] != 1} break
   set cell [[lindex $loads 0] getInst]
   if {![string match aclk_delay_* [$cell getName]]} break
