@@ -359,12 +359,19 @@ registers of a queue or buffer row on one leaf however far apart they lie,
 and on R13 the routed clock pin slew at TT followed the leaf's half
 perimeter with its driver: under 42 ps up to 30 um for ``BUFx4``, under
 47 ps up to 40 um for ``BUFx8``, under 49 ps up to 80 um for ``BUFx12``,
-and up to 56 ps beyond (74.1 ps on the nets that were later split). Every
-leaf over 60 um is therefore split in two, the far half on a new buffer fed
-from the same net, and every leaf is then sized by its span: ``BUFx4`` up to
-25 um with at most 12 loads, ``BUFx8`` up to 40 um and ``BUFx12`` beyond.
-On R14 that split 92 leaves and left 806, 306 and 277 leaves of the three
-sizes. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
+and up to 56 ps beyond (74.1 ps on the nets that were later split). The
+worst of R14's leaves had their buffers 13 to 40 um from their sinks,
+where the builder branched. Every leaf buffer more than 5 um outside its
+sinks' box therefore moves to their centre, every leaf over 50 um is split
+in two, the far half of its registers on a new buffer fed from the same
+net, and every leaf is then sized by its span: ``BUFx4`` up to 25 um with
+at most 12 loads, ``BUFx8`` up to 40 um and ``BUFx12`` beyond. A leaf is
+any clock net that drives registers, clock gates or macros, whether or not
+it also drives a buffer of a lower level. R17 counted only nets without
+such a buffer (442 moved, 291 split), and its two worst clock pins at TT
+(61.4 and 58.3 ps before the routed repair split them) sat on mixed nets.
+Counting those too moved 524 buffers and split 444 leaves on R17's
+placement, which has not yet been routed. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
 spacing. The 64 queue-tail groups share the bit-slice columns of the queue
 table, and 14 of their double-spaced roots lost the rule in global routing
 (run R09).
@@ -373,16 +380,23 @@ The SRAM clock pins are left out of the build, because on the builder's
 macro branch the descriptor SRAMs became the longest branch and every
 register branch was padded to them (run R07, 469 ps of mean insertion at
 SS). Each SRAM then takes a ``BUFx4`` beside its clock pin, fed from the
-nearest net of a free ``clk`` branch whose tap puts the SRAM pin 60 to
-140 ps ahead of the mean register arrival at SS on the placement estimate.
+nearest net of a free ``clk`` branch whose tap puts the SRAM pin 25 to
+50 ps ahead of the mean register arrival at SS on the placement estimate.
 The earlier rule, a branch 80 to 150 ps ahead at its driver, left one
 descriptor SRAM 1.9 ps behind the mean once routed (R13), because the wire
-to the pin came on top. A ``BUFx12`` at the branch's driver instead, which
-drove the long wire to the pin, gave the SRAM pins 61 to 128 ps of slew at
-TT (R14). The clock wires are estimated on M5. The SDC is read again with
+to the pin came on top. A window of 60 to 140 ps at the pin, which the
+routed design kept within a few ps, let one SRAM run 142 ps ahead, and the
+SRAM pins count among the clock sinks of the register spread (R17: 202.2 ps
+against 116.3 ps). On R17's placement the taps now lead by 26.5 to
+46.4 ps. A ``BUFx12`` at the branch's driver instead, which drove the long
+wire to the pin, gave the SRAM pins 61 to 128 ps of slew at TT (R14). The
+clock wires are estimated on M5. The SDC is read again with
 ``::clock_tree_built`` set to 1. The builder balances each clock alone, so
-buffers at the ``aclk`` root bring its mean register arrival within 10 ps
-of that of ``clk``.
+``BUFx4`` stages of about 25 ps at the ``aclk`` root bring its mean
+register arrival up to that of ``clk`` and one stage past it, and the inner
+stages of that chain then become ``BUFx2``, about 7 ps faster each, until
+``aclk`` is within 3.5 ps of ``clk``. ``BUFx4`` stages alone stopped 7.8 ps
+short on R17, which read 11.7 ps once routed.
 The chains are then stitched again along the trees
 (section 5), and setup (40 ps margin) and then hold (10 ps margin, keeping
 the setup margin) are repaired at both corners. Without the setup margin in
