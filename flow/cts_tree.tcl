@@ -42,19 +42,26 @@ set_propagated_clock [all_clocks]
 # under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
 # therefore sized by that span, and one over 50 um is split in two, the
 # far half on a new buffer fed from the same net.
+# A leaf here is a clock net that drives registers, clock gates or macros,
+# whether or not it also drives a buffer of a lower level. The builder
+# mixes them: queue 24's tail leaf fed ten flops and a BUFx4 and was left
+# alone at 58 um, the worst clock pin of the routed design (61.4 ps at TT).
 proc leaf_sinks {net} {
   set driver ""
   set sinks {}
+  set registers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return {}
-    } else {
-      lappend sinks $iterm
+      continue
+    }
+    lappend sinks $iterm
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
     }
   }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || $registers == 0
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return {}
   }
   return [list $driver $sinks]
@@ -79,6 +86,7 @@ proc split_far_half {block driver sinks suffix} {
   lassign [$buffer getLocation] buffer_x buffer_y
   set ordered {}
   foreach iterm $sinks {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend ordered [list $iterm [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y]
   }
@@ -147,8 +155,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       [$driver getInst] swapMaster [dict get $leaf_masters 12]
       split_far_half $block $driver $sinks far$pass
       incr split_count
-      lassign [leaf_sinks $net] driver sinks
-      incr moves [centre_driver $driver $sinks]
+      set leaf [leaf_sinks $net]
+      if {$leaf ne {}} {
+        incr moves [centre_driver {*}$leaf]
+      }
     }
   }
   incr splits $split_count
@@ -212,10 +222,13 @@ proc mean_arrival {clock} {
 # clk branch net. A net behind a clock gate never serves. Nets 80 to 150 ps
 # ahead of the mean flop left one descriptor SRAM 1.9 ps after the mean once
 # routed (run R13), since the wire of up to 78 um to the buffer came on top.
-# The nearest net is therefore taken whose tap puts the SRAM pin 60 to 140 ps
-# ahead of the mean register arrival at SS on the placement estimate. A
-# BUFx12 at the branch's driver, driving the long wire to the pin, left the
-# SRAM clock pins at 61 to 128 ps of slew at TT once routed (run R14).
+# The nearest net is therefore taken whose tap puts the SRAM pin 25 to 50 ps
+# ahead of the mean register arrival at SS on the placement estimate, which
+# the routed design kept within a few ps (run R17). A window of 60 to 140 ps
+# there let one SRAM run 142 ps ahead, and its pin, which counts among the
+# clock sinks, took the spread to 202 ps. A BUFx12 at the branch's driver,
+# driving the long wire to the pin, left the SRAM clock pins at 61 to 128 ps
+# of slew at TT once routed (run R14).
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -244,7 +257,7 @@ foreach net [$block getNets] {
   set cell [$source getInst]
   if {![string match BUF* [[$cell getMaster] getName]] || ![free_clk_branch $net]} continue
   set arrival [get_property [get_pins [$cell getName]/Y] arrival_max_rise]
-  if {$arrival < $target - 260.0 || $arrival > $target - 100.0} continue
+  if {$arrival < $target - 200.0 || $arrival > $target - 60.0} continue
   lappend taps [list $net {*}[$cell getLocation] $arrival]
 }
 
@@ -270,14 +283,14 @@ foreach sram $srams {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set lead [expr {$target - [get_property [get_pins [$sram getName]/clk] arrival_max_rise]}]
-    if {$lead >= 60.0 && $lead <= 140.0} {
+    if {$lead >= 25.0 && $lead <= 50.0} {
       set placed 1
       break
     }
     [$buffer findITerm A] disconnect
   }
   if {!$placed} {
-    error "no clock tap puts [$sram getName] 60 to 140 ps ahead of the registers"
+    error "no clock tap puts [$sram getName] 25 to 50 ps ahead of the registers"
   }
   puts [format "sram clock tap: %s on %s at %.1f ps, %.1f um away, pin %.1f ps ahead" \
     [$sram getName] [$net getName] $arrival [expr {$distance / double($dbu)}] $lead]
@@ -291,17 +304,49 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The builder balances each clock on its own, and the small aclk tree came
 # out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
-# front end into the register file. Buffers at the aclk root bring its mean
-# register arrival up to that of clk.
+# front end into the register file. BUFx4 stages of about 25 ps at the aclk
+# root bring its mean register arrival up to that of clk and one stage past
+# it. Stages that drive only the next stage then become BUFx2, which is
+# about 7 ps faster there, until aclk is within 3.5 ps of clk. With BUFx4
+# alone the balance stopped 7.8 ps short, and the routed design then read
+# 11.7 ps (run R17).
 set target [mean_arrival clk]
 set aclk_net [get_nets aclk]
-for {set stage 0} {$stage < 24} {incr stage} {
+set stage 0
+while {$stage < 24} {
   set gap [expr {$target - [mean_arrival aclk]}]
   puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
-  if {$gap < 10.0} break
+  if {$gap <= 0.0} break
   insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
+  incr stage
+}
+
+# The chain from the port, each stage found as the only load of the net
+# before it, since insert_buffer appends a number to the names
+set chain {}
+set net [[$block findBTerm aclk] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set cell [[lindex $loads 0] getInst]
+  if {![string match aclk_delay_* [$cell getName]]} break
+  lappend chain $cell
+  set net [[$cell findITerm Y] getNet]
+}
+set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+foreach cell [lrange $chain 0 end-1] {
+  if {$gap >= -3.5} break
+  replace_cell [lindex [get_cells [$cell getName]] 0] $fine_cell
+  estimate_parasitics -placement
+  set gap [expr {$target - [mean_arrival aclk]}]
+  puts "aclk balance: [$cell getName] to BUFx2, aclk $gap ps ahead of clk"
 }
 
 # ----------------------------------------------------------------------------
