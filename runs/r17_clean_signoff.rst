@@ -109,8 +109,10 @@ TT (queue 24's and queue 17's tail clocks, 61.4 and 58.3 ps), which the
 routed repair split. Both nets drive ten flops and a ``BUFx4`` of a lower
 level, which the tree stage did not count as leaves. A trial of the tree
 stage on R17's placement that counts such mixed nets as leaves moved 524
-buffers and split 444 leaves. It has not been routed and is not in the
-flow.
+buffers and split 444 leaves. It is in the flow after commit 1e7de71,
+with an SRAM tap window of 25 to 50 ps (26.5 to 46.4 ps on R17's
+placement) and an ``aclk`` balance that ends with ``BUFx2`` inner stages
+(2.8 ps on R17's placement), and has not been routed.
 
 5. Margins
 ==========

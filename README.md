@@ -30,7 +30,9 @@ shift, SLVT share, floorplan and the four-state run pass at both levels.
 The clock report fails at both on the register spread at SS (202.2 and
 213.4 ps against 116.3 ps, from one SRAM tap 142 ps ahead of the mean) and
 on the `aclk` balance (11.7 and 16.2 ps against 10 ps), so `make signoff`
-ended with an error; `signoff/pending` lists both. The RTL is frozen at
+ended with an error; `signoff/pending` lists both. The tree stage has
+changed since that run (open items), so the flow in the repository is not
+the one that R17 ran. The RTL is frozen at
 commit `8691377`, with the outline fixed in `flow/floorplan.tcl`. Each
 figure names its run; `runs/runs.rst` gives the commit of each run. CI
 passed in a clean clone at commit `1bb104b`.
@@ -111,19 +113,22 @@ Other targets are listed in the following table.
 
 ## Open items
 
-- The own clock report fails on R17 (`signoff/pending`): one SRAM tap
-  (bank 2's descriptor SRAM) put its clock 142 ps ahead of the mean, since
-  the tree stage accepted leads of 60 to 140 ps, and the `aclk` balance
-  stops in steps of about 25 ps. The SRAM lead window must narrow to about
-  25 to 50 ps and the balance needs a finer last step. A clean `make
-  signoff` must then run again.
+- The own clock report fails on R17 and E17 (`signoff/pending`): one SRAM
+  tap (bank 2's descriptor SRAM) put its clock 142 ps ahead of the mean,
+  since the tree stage accepted leads of 60 to 140 ps, and the `aclk`
+  balance stopped in steps of about 25 ps. The flow after commit `1e7de71`
+  (`flow/cts_tree.tcl`) taps the SRAMs 25 to 50 ps ahead, ends the `aclk`
+  balance with `BUFx2` inner stages to within 3.5 ps, and counts clock nets
+  that drive flops and a lower-level buffer as leaves. On R17's placement
+  the tree stage then put the SRAMs 26.5 to 46.4 ps ahead and `aclk` 2.8 ps
+  ahead of `clk`, but the changed flow has not been routed or signed off,
+  and a clean `make signoff` must run again on it.
 - The plan's margins after routing (section 7.5) are met for setup in
   `func` (+29.9 ps, 0.1 ps short) but not for hold (+5.1 ps at FF against
   +8 ps, on a scan hop).
 - The routed repair still split two clock leaves of R17 (61.4 and 58.3 ps
   at TT before the split), whose nets drive flops and a lower-level buffer
-  and were not treated as leaves by the tree stage. A trial that counts
-  them has not been routed.
+  and were not treated as leaves by the tree stage at commit `1e7de71`.
 - The worst setup paths end on clock gate enables, whose clock pins the
   tree builder places ahead of the registers behind them (R13: 212.7 ps
   against 333.2 ps at SS). The flow carries that by margin; the gates'
