@@ -35,7 +35,7 @@ changed since that run (open items), so the flow in the repository is not
 the one that R17 ran. The RTL is frozen at
 commit `8691377`, with the outline fixed in `flow/floorplan.tcl`. Each
 figure names its run; `runs/runs.rst` gives the commit of each run. CI
-passed in a clean clone at commit `1bb104b`.
+passed in a clean clone at commit `81163cb`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
