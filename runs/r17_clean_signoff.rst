@@ -124,3 +124,16 @@ modes, on a scan hop, against the +8 ps target. The flow's own figure
 after routing the changes was +5.1 ps as well, so the loss from +10.0 ps
 at the repair came from the routing of the 305 changed nets and the two
 leaves split after routing.
+
+6. The changed tree stage through global route
+==============================================
+
+The flow of commit 81163cb was run through global routing on a clean
+clone (``make grt``, not recorded) to see the changed tree stage. The tree
+stage put the SRAM pins 26.5 to 46.4 ps ahead of the mean register
+arrival and ``aclk`` 2.8 ps ahead of ``clk`` on the estimate. The repair
+after the tree left +40.4 ps of setup and +9.2 ps of hold. Global route's
+repair reached +35.1 ps, and the report after its incremental routing and
+legalization read -21.8 ps on one endpoint (consumer 5's request gate
+enable, the next at +26.4 ps) and -1.9 ps of hold at FF. That endpoint
+was not read further, and the run was not routed.

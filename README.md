@@ -122,7 +122,10 @@ Other targets are listed in the following table.
   that drive flops and a lower-level buffer as leaves. On R17's placement
   the tree stage then put the SRAMs 26.5 to 46.4 ps ahead and `aclk` 2.8 ps
   ahead of `clk`, but the changed flow has not been routed or signed off,
-  and a clean `make signoff` must run again on it.
+  and a clean `make signoff` must run again on it. Through global route
+  it read -21.8 ps of setup on one gate enable and -1.9 ps of hold at FF
+  (R17 record, section 6), which the routed repair has yet to be shown to
+  recover.
 - The plan's margins after routing (section 7.5) are met for setup in
   `func` (+29.9 ps, 0.1 ps short) but not for hold (+5.1 ps at FF against
   +8 ps, on a scan hop).
