@@ -59,7 +59,7 @@ final         fill, extraction    ``flow/final.tcl``           ``6_1_fill.odb``,
 and fast (FF) corners, the Liberty of all three thresholds, the don't-use
 list, the RC of the kit and the routing layers. ``flow/reports.tcl`` writes
 the figures of a stage to ``reports/STAGE.txt``. All OpenROAD steps run on 8
-threads. ``make ci-place`` runs the flow through global placement, the scan
+threads, except detailed routing, which runs on 14 (section 8). ``make ci-place`` runs the flow through global placement, the scan
 chains and legal placement, with the checks of section 9.
 
 2. Synthesis
@@ -114,9 +114,9 @@ scan_shift  10000 ps              10000 ps              ``scan_mode`` 1, ``scan_
 Both clocks are created on their ports with the same origin and are timed
 together, with no clock groups. Uncertainty is 35 ps for setup and 8 ps for
 hold. Every input is driven by ``BUFx4_ASAP7_75t_L`` (clocks too), and every
-output carries 5 fF. Derates are 0.95 early and 1.05 late on cells and nets,
-and 0.90 and 1.10 on the fakeram cell delays and checks, since their typical
-view serves every corner. The port budgets of the functional mode are listed
+output carries 5 fF. Derates are 0.95 early and 1.05 late on cells and nets.
+The fakeram cell delays take 0.90 early and 1.10 late, and their checks 1.10
+both early and late, since their typical view serves every corner. The port budgets of the functional mode are listed
 in the following table.
 
 ======================================  ==========  =========  ==========
