@@ -435,14 +435,15 @@ behind every clock gate by the net they drive (section 8). A second
 and began at pass 0; it was ended at 10% of that pass, so resuming a
 bounded route is untried.
 
-Two steps follow detailed routing. The clock slew step extracts the routed
+Three steps follow detailed routing: the clock slew step, the repair and
+the routing of the changed nets. The clock slew step extracts the routed
 wires with the kit's rules, reads them with the TT Liberty, where sign-off
 holds every register, clock gate and macro clock pin to 60 ps, and lists
 each leaf net with a pin over 57 ps. On R10 these were nine leaf nets behind
 the queue-tail and dequeue clock gates, 45 to 135 um long, with 57 pins over
 and 74.1 ps at the worst. Their wires set the slew, and a leaf buffer of
-twice the drive took the worst pin of one from 71.4 to 65.7 ps, so each
-listed net is split instead. A second buffer of the same cell, fed from the
+twice the drive took the worst pin of one from 71.4 to 65.7 ps (run R12),
+so each listed net is split instead. A second buffer of the same cell, fed from the
 same net as the first, takes the farther of two groups of sinks, formed by
 two-means from the sink farthest from the first buffer and the sink
 farthest from that one. Taking the farther half by distance instead left
@@ -459,7 +460,10 @@ its buffers on placement estimates, and on R12 the routed nets of those
 buffers came out about 16% slower (370 ps at FF against the Liberty's
 320 ps), so it keeps a margin of 25%. It then reads the shift
 SDC over the functional one, lifts the case analysis on ``scan_en``,
-``scan_mode`` and the chain inputs, and repairs hold again. OpenSTA passes
+``scan_mode`` and the chain inputs, and repairs setup and hold again. Setup
+is repaired in this mode as well, because the shift SDC's max delay from
+``rst_n``, through the reset bypass and a delay cell of the hold repair,
+missed by 7.7 ps at sign-off (run R14). OpenSTA passes
 no clock edge through an ICG whose test enable is held at 1, so under the
 shift SDC as sign-off reads it every gated register is untimed in the
 flow, and the chain inputs' hold misses of R10 (-31.9 ps at SS from
@@ -523,7 +527,8 @@ the 35 nets on the swapped cells through the global router's database
 callbacks (run R12), so ``flow/final_timing.tcl`` only finds and lists the
 swaps, ``flow/apply_swaps.py`` makes them on the filled database outside
 OpenROAD's own, and ``flow/same_wires.py`` fails the stage if any net's
-wire differs from the filled database's. Nine swaps took setup to +6.8 ps.
+wire differs from the filled database's. On R12 nine swaps took setup
+to +6.8 ps.
 ``flow/final_views.tcl`` then writes the DEF, netlist and SPEF with the
 stage figures, and ``flow/stream_gds.py`` streams the GDS with the kit's
 cell GDS. ORFS gives ASAP7 no metal fill, so fill means filler cells only.
