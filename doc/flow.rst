@@ -620,9 +620,8 @@ netlist with the real ports, the eight macros, 4,924 flops and 72 clock
 gates (40,153 cells), which is not part of the repository. Its run (run D1)
 used the scripts as they stood before the outline was fixed and before the
 clock tree stage took its present form (SRAM clock pins then joined the
-register tree after the build), so only its routing and final figures, which
-the full design has not reached yet, are of use. They are listed in the
-following table.
+register tree after the build), so only its routing and final figures are
+of use. They are listed in the following table.
 
 ===============  ========  ==============================================================
 Step             Time      Figures
@@ -655,18 +654,12 @@ The following items are open.
    (2.5 ns in and out) are the flow's own choice, since the locked limits
    give none. ``signoff/eqm.toml`` carries them as port entries, without
    which the sdc check fails.
-2. Setup after the clock tree is -9.3 ps at SS on the full design (run
-   R03b). Routing, extraction, GDS and IR drop of the full design are not
-   run yet.
-3. In the scan_shift mode OpenSTA passes no clock through a clock gate held
+2. In the scan_shift mode OpenSTA passes no clock through a clock gate held
    open by SE, so the flow's own timing of that mode leaves the gated
    registers untimed. Sign-off times them.
-4. Hold repair adds many buffers (5,050 on run D1, 9,376 on the full
-   design). The worst hold endpoints are scan hops, whose data path is one
-   QN-to-SI wire between flops on different leaf buffers. Ordering each
-   chain by leaf clock net could cut them.
-5. Extracted hold read in the extraction session was 20 ps worse than with
+3. Extracted hold read in the extraction session was 20 ps worse than with
    the SPEF read back for each corner. The final stage now reads it back.
-6. The flow loads the SS and FF corners only. TT serves sign-off alone.
-7. The placed utilization is reported by ``check_floorplan.py`` but held to
+4. The flow loads the SS and FF corners. Only the clock slew step reads
+   TT, for the clock pin slew.
+5. The placed utilization is reported by ``check_floorplan.py`` but held to
    no limit.
