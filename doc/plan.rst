@@ -42,10 +42,13 @@ Module                 Function
 ``eqm_ingress``        Input buffers, sequence counters, 12-way round-robin arbiter
 ``eqm_queue_table``    Head, tail, available count and tail metadata per queue, in flops
 ``eqm_store``          Four banks, entry allocator, free lists, write buffers, SRAM ports
+``eqm_free_list``      Free rows of one bank: fresh counter, cache and linked list
+``eqm_write_buffer``   Two-entry SRAM write buffer with forwarding to the chase
 ``eqm_dequeue``        Request scheduler, reservation, next-pointer chase, response buffers
 ``eqm_notify``         Nonempty and watermark detection, doorbells, interrupts
 ``eqm_axil``           AXI4-Lite slave on ``aclk``
 ``eqm_regfile``        Register file on ``clk``
+``eqm_round_robin``    Round-robin arbiter with one-hot grant, for the scheduler and chases
 ``eqm_sram_desc``      Wrapper of ``fakeram_256x64``
 ``eqm_sram_link``      Wrapper of ``fakeram7_256x32``
 ``eqm_clock_gate``     Wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
@@ -240,10 +243,10 @@ clock gates and the crossing.
 
 Full scan uses ``SDFHx*`` flops, swapped in by an OpenDB script because
 ``scan_replace`` fails on ASAP7. There are 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``, stitched by placement, with the ``aclk`` flops alone on
-chain 15. ``scan_en`` selects shift and drives the test enable of every clock
-gate. ``scan_mode`` is 1 in the scan_shift mode and bypasses the reset
-synchronizers.
+``scan_out[15:0]``, stitched by placement and again along the built clock
+trees, with the ``aclk`` flops alone on chain 15. ``scan_en`` selects shift
+and drives the test enable of every clock gate. ``scan_mode`` is 1 in the
+scan_shift mode and bypasses the reset synchronizers.
 
 6. Floorplan
 ============
@@ -274,9 +277,10 @@ flush with the core edge and keeps a halo. The ingress occupies the west
 edge, the consumer logic the south edge, and the queue table the inner
 corner of the L, where both buses converge.
 
-The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to
-reach their M4 supply pins, and M8 and M9 straps that carry power only. The
-M9 straps are the block's supply pins. Signals route on M1 to M7.
+The grid has M1 and M2 rails, M5, M6 and M7 straps, M5 straps over the
+macros to reach their M4 supply pins, and M8 and M9 straps that carry power
+only. The M9 straps are the block's supply pins. Signals route on M2 to M7,
+with M1 for pin access, and clocks on M4 to M7.
 
 7. Budgets
 ==========
@@ -356,11 +360,14 @@ Hold at the global route says little about the routed hold, because the
 routed clock wires move it by up to 34 ps, so the routed repair carries it.
 
 The targets after routing are setup of at least +30 ps at SS and hold of at
-least +8 ps in every mode and corner. Slew is planned, not repaired. The
-``scan_en`` tree is sized on the placement estimate for at most
+least +8 ps in every mode and corner. The slew of the ``scan_en`` tree and
+of the clock pins is planned rather than left to repair. The ``scan_en``
+tree is sized on the placement estimate for at most
 320 / (1.16 x 1.16) = 238 ps at its loads, and every clock pin is built for at
-most 60 / 1.12 = 53 ps at TT once routed, so that neither needs a repair
-after routing, in the frozen design or in the ECO.
+most 60 / 1.12 = 53 ps at TT once routed, so that neither should need a
+repair after routing, in the frozen design or in the ECO. The repair after
+routing still repairs slew with a 25% margin and splits any clock leaf with
+a pin over 57 ps at TT.
 
 8. Sign-off
 ===========
