@@ -23,11 +23,12 @@ repository.
 1.1 Banned cells
 ----------------
 
-The script reads every SS Liberty file of the kit (29 files, 835 cells) and
-every LEF macro. A cell is sequential when it holds an ``ff``, ``latch`` or
+The script reads every SS Liberty file of the kit (29 files and 835 cells in
+run E13) and every LEF macro. A cell is sequential when it holds an ``ff``, ``latch`` or
 ``statetable`` group or is an integrated clock gate, and it is SLVT when its
 library is one of the ``_SLVT_`` libraries. Logic inputs are the pins of
-direction ``input``. The banned cells are listed in the following table.
+direction ``input``. The banned cells of run E13 are listed in the following
+table.
 
 =====================  =====  ==============================================  =========================================
 Kind                   Cells  Examples                                        Replacement
@@ -57,7 +58,7 @@ Two run-time copies carry the new capacitance. In ``setRC.tcl`` the layer
 capacitance of M1 to M7 is multiplied by 1.12, and so are the signal and
 clock wire figures, which average those layers. In ``rcx_patterns.rules``
 the coupling and fringe columns of every pattern table of metals 1 to 7 are
-multiplied by 1.12 (2,005 rows). The resistance tables, M8, M9 and the vias
+multiplied by 1.12 (2,005 rows in run E13). The resistance tables, M8, M9 and the vias
 keep the kit's values.
 
 2. ECO steps
@@ -81,18 +82,30 @@ without either.
    extraction is read again over them, so frozen nets keep their extracted
    values and only new or edited nets are estimated. The repair and the
    legalization with every kept cell locked are those of the frozen flow
-   (flow, section 8), with its margins of 25% on slew and 8 ps on hold.
-   Larger margins were tried (section 5). Only the nets whose pins, cells
-   or places changed lose their wires, and the step writes
-   ``5_4_repair.odb``.
+   (flow, section 8), with margins of 25% on slew, 30 ps on setup and 8 ps
+   on hold (``ECO_SLEW_MARGIN`` and ``ECO_HOLD_MARGIN`` in ``eco/eco.mk``),
+   where the frozen flow repairs hold with 10 ps. Larger margins were tried
+   (section 5). Only the nets whose pins, cells or places changed lose
+   their wires, and the step writes ``5_4_repair.odb``.
 3. ``flow/route_changes.tcl`` routes the nets without wires among the
    kept ones, in rounds under the route lock (flow, section 8), extracts
    the result and writes ``5_4_route.odb``.
-4. ``flow/final.tcl`` fills the rows, writes ``6_1_fill.odb`` under
-   ``build/eco`` and extracts it with the scaled rules.
-5. ``flow/final_timing.tcl`` repairs setup by threshold swaps alone, with
-   the banned cells as don't-use, and writes ``6_final.odb``, ``.def``,
-   ``.v`` and ``.spef``. ``flow/stream_gds.py`` streams ``6_final.gds``.
+4. Steps 1 to 3 run a second time under ``build/eco/second``, on
+   ``5_4_route.odb`` and without the kit edits. The repair then reads the
+   extraction of the first pass's routes, and only the nets that it
+   changes are routed again. The first pass sizes its new nets on
+   placement estimates, and with that pass alone the data slew limit was
+   missed on 21 pins at FF, on nets that the repair had made or edited
+   (run E16).
+5. ``flow/final.tcl`` fills the rows of the second pass's database, writes
+   ``6_1_fill.odb`` under ``build/eco`` and extracts it with the scaled
+   rules.
+6. ``flow/final_timing.tcl`` finds the threshold swaps that repair setup,
+   with the banned cells as don't-use, and ``flow/apply_swaps.py`` makes
+   them and writes ``6_final.odb``. ``flow/same_wires.py`` fails the step
+   if a wire differs from the filled database's, ``flow/final_views.tcl``
+   writes ``6_final.def``, ``.v`` and ``.spef``, and
+   ``flow/stream_gds.py`` streams ``6_final.gds``.
 
 ``eco/kit_edits.tcl`` makes the banned cells don't-use, so that no threshold
 swap of the repair brings one back. Every SLVT sequential cell takes its
