@@ -30,15 +30,15 @@ library is one of the ``_SLVT_`` libraries. Logic inputs are the pins of
 direction ``input``. The banned cells of run E13 are listed in the following
 table.
 
-=====================  =====  ==============================================  =========================================
-Kind                   Cells  Examples                                        Replacement
-=====================  =====  ==============================================  =========================================
-SLVT sequential        42     ``SDFHx1_ASAP7_75t_SL``, ``ICGx1_ASAP7_75t_SL``  LVT twin in place
-Four-input AOI         28     ``AOI22``, ``AOI211``, ``AOI31``, all sizes      ``AO22``, ``AO211``, ``AO31`` and ``INVx1``
+=====================  =====  ===============================================  =========================================
+Kind                   Cells  Examples                                         Replacement
+=====================  =====  ===============================================  =========================================
+SLVT sequential        42     ``SDFHx1_ASAP7_75t_SL``, ``ICGx1_ASAP7_75t_SL``   LVT twin in place
+Four-input AOI         28     ``AOI22``, ``AOI211``, ``AOI31``, all sizes       ``AO22``, ``AO211``, ``AO31`` and ``INVx1``
                               and thresholds
-Four-input OAI         24     ``OAI22``, ``OAI211``, ``OAI31``, all sizes      ``OA22``, ``OA211``, ``OA31`` and ``INVx1``
+Four-input OAI         24     ``OAI22``, ``OAI211``, ``OAI31``, all sizes       ``OA22``, ``OA211``, ``OA31`` and ``INVx1``
                               and thresholds
-=====================  =====  ==============================================  =========================================
+=====================  =====  ===============================================  =========================================
 
 Each twin is found by function, not by name. For an AOI or OAI cell it is
 the smallest cell of the same threshold, outside the flow's don't-use list
@@ -249,14 +249,22 @@ replacement, routed over 106.9 um). The hold miss in ``scan_shift`` is on
 the chain input ``scan_in[6]``, whose R13 wire the incremental route keeps
 and whose neighbours it changes.
 
+Run E17 applied the ECO with both repair passes to the frozen design of run
+R17, within its clean ``make signoff`` run (``runs/e17_clean_eco.rst``).
+Sign-off passed, with +11.1 ps of setup at SS, +6.0 ps of hold at FF in
+``func`` and +13.8 ps at SS in ``scan_shift``, 54.4 ps of clock pin slew at
+TT, 301.0 ps of data slew at FF, and 99.98% of the kept cells in place. The
+second repair changed 24 cells and 53 nets, and routing its changes
+(131 nets) took setup from +30.3 to +11.1 ps.
+
 6. Open items
 =============
 
-- Hold in ``scan_shift`` at SS (-4.6 ps) and data slew (374.2 ps at SS) of
-  run E16, as above. ``signoff/pending`` still holds E13's rows, of which
-  hold at FF and the clock pin slew now pass.
+- The project's own clock report fails on E17 as on R17. With the SRAM
+  clock pins counted, the ``clk`` register spread is 213.4 ps at SS
+  against 116.3 ps, and ``aclk`` is 16.2 ps from ``clk`` at SS and 13.8 ps
+  at FF against 10 ps. ``signoff/pending`` holds the miss.
 - Nets that the repair makes or resizes are estimated on placement and
   move by up to 86 ps of setup once routed, with or without the unchanged
-  wires kept. With only changed nets routed, a second repair on the
-  extracted routes and another short route are affordable, and have not
-  been tried.
+  wires kept (run E15). The second pass repairs them on their extracted
+  routes, and in E17 routing its changes still moved setup by 19 ps.
