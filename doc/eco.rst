@@ -210,7 +210,8 @@ whose buffers the repair sized on placement estimates. One register clock
 pin (``head_write_level[19]``) came out at 76.9 ps at TT after routing
 again, where the clock slew step had read it under 57 ps. Margins of 40% on slew
 and 15 ps on hold (run E14) added 729 slew buffers, and routing again then
-left hold at -41.2 ps at FF, so the ECO keeps the frozen flow's margins.
+left hold at -41.2 ps at FF, so the ECO keeps margins of 25% on slew and
+8 ps on hold.
 
 Run E15 repeated E13 with only the changed nets routed (flow, section 8,
 and ``runs/eco15_incremental_route.rst``), and run E16 repeated E15 with
