@@ -78,10 +78,10 @@ The findings are listed in the following table.
      - Such an enqueue is a nonempty event (interface 5.1)
      - Murphi pipeline model; bench run ``test=races``; reference model test
    * - M1
-     - Plan fix of R2 as first written: a reservation takes    Seri every earlier event while C is enqueued; the chase writes the head from the old tail's link word, which is read one cycle before the enqueue writes it
-     - ous   The
-     - enqueue writes the new head itself and no link      Murp word is written (plan 4.3)
-     - hi pipeline model; bench run ``test=races``
+     - Plan fix of R2 as first written: a reservation takes every earlier event while C is enqueued; the chase writes the head from the old tail's link word, which is read one cycle before the enqueue writes it
+     - Serious
+     - The enqueue writes the new head itself and no link word is written (plan 4.3)
+     - Murphi pipeline model; bench run ``test=races``
    * - S2
      - An event to an invalid level takes an entry that no queue frees; after 1,024 such posts every producer is blocked
      - Moderate
