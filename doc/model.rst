@@ -491,8 +491,9 @@ the faulty design unless the reuse falls within the run.
 ==========
 
 The make targets are listed in the following table. Both build under
-``build/model``, run each verifier on 4 threads with a 300 s limit, and
-fail on any error, time-out or missing result.
+``build/model``, run each verifier with a 300 s limit, and fail on any
+error, time-out or missing result. ``make model`` runs the verifiers on 4
+threads and ``make model-faults`` on one.
 
 .. list-table::
    :header-rows: 1
