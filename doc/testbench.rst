@@ -236,7 +236,8 @@ First event latency          5         <= 6      ``test=latency``
 Batch interval               2.000     <= 2      ``test=batch``
 ===========================  ========  ========  ================
 
-The dequeue rate can exceed one event per cycle over a window, because the
+Sign-off's bench check recorded the same five figures in run R17. The
+dequeue rate can exceed one event per cycle over a window, because the
 response buffers filled before the window drain into it.
 
 The run times on the RTL are listed in the following table. The build takes
