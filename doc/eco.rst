@@ -24,9 +24,9 @@ repository.
 ----------------
 
 The script reads every SS Liberty file of the kit (29 files and 835 cells in
-run E13) and every LEF macro. A cell is sequential when it holds an ``ff``, ``latch`` or
-``statetable`` group or is an integrated clock gate, and it is SLVT when its
-library is one of the ``_SLVT_`` libraries. Logic inputs are the pins of
+run E13) and every LEF macro. A cell is sequential when it holds an ``ff``,
+``latch`` or ``statetable`` group or is an integrated clock gate, and it is
+SLVT when its library is one of the ``_SLVT_`` libraries. Logic inputs are the pins of
 direction ``input``. The banned cells of run E13 are listed in the following
 table.
 
@@ -58,8 +58,8 @@ Two run-time copies carry the new capacitance. In ``setRC.tcl`` the layer
 capacitance of M1 to M7 is multiplied by 1.12, and so are the signal and
 clock wire figures, which average those layers. In ``rcx_patterns.rules``
 the coupling and fringe columns of every pattern table of metals 1 to 7 are
-multiplied by 1.12 (2,005 rows in run E13). The resistance tables, M8, M9 and the vias
-keep the kit's values.
+multiplied by 1.12 (2,005 rows in run E13). The resistance tables, M8, M9
+and the vias keep the kit's values.
 
 2. ECO steps
 ============
