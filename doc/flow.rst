@@ -59,8 +59,9 @@ final         fill, extraction    ``flow/final.tcl``           ``6_1_fill.odb``,
 and fast (FF) corners, the Liberty of all three thresholds, the don't-use
 list, the RC of the kit and the routing layers. ``flow/reports.tcl`` writes
 the figures of a stage to ``reports/STAGE.txt``. All OpenROAD steps run on 8
-threads, except detailed routing, which runs on 14 (section 8). ``make ci-place`` runs the flow through global placement, the scan
-chains and legal placement, with the checks of section 9.
+threads, except detailed routing, which runs on 14 (section 8).
+``make ci-place`` runs the flow through global placement, the scan chains
+and legal placement, with the checks of section 9.
 
 2. Synthesis
 ============
@@ -116,8 +117,8 @@ together, with no clock groups. Uncertainty is 35 ps for setup and 8 ps for
 hold. Every input is driven by ``BUFx4_ASAP7_75t_L`` (clocks too), and every
 output carries 5 fF. Derates are 0.95 early and 1.05 late on cells and nets.
 The fakeram cell delays take 0.90 early and 1.10 late, and their checks 1.10
-both early and late, since their typical view serves every corner. The port budgets of the functional mode are listed
-in the following table.
+both early and late, since their typical view serves every corner. The port
+budgets of the functional mode are listed in the following table.
 
 ======================================  ==========  =========  ==========
 Ports                                   Clock       Input      Output
@@ -443,8 +444,8 @@ each leaf net with a pin over 57 ps. On R10 these were nine leaf nets behind
 the queue-tail and dequeue clock gates, 45 to 135 um long, with 57 pins over
 and 74.1 ps at the worst. Their wires set the slew, and a leaf buffer of
 twice the drive took the worst pin of one from 71.4 to 65.7 ps (run R12),
-so each listed net is split instead. A second buffer of the same cell, fed from the
-same net as the first, takes the farther of two groups of sinks, formed by
+so each listed net is split instead. A second buffer of the same cell, fed
+from the same net as the first, takes the farther of two groups of sinks, formed by
 two-means from the sink farthest from the first buffer and the sink
 farthest from that one. Taking the farther half by distance instead left
 one register of consumer 6's load clock 80 um from the new buffer, whose
