@@ -87,69 +87,60 @@ database is older than ``3_2_chains.odb``. A written netlist (``.v``) can be
 given instead of a database. The run ends with ``SCAN SHIFT PASS`` or
 ``SCAN SHIFT FAIL``, with one ``FAIL`` line for each fault found. Its files
 are in ``build/scan_shift/shift`` (``build/scan_shift/fault`` with
-``--fault``), and ``result.txt`` there holds the report. A run takes about
-45 s at 48,000 cells, most of it in ``vvp``.
+``--fault``), and ``result.txt`` there holds the report.
 
 3. Results
 ==========
 
-The runs in the following table all passed, with the same chain lengths.
-
-==========================  ================  =========  ==========  ==========
-Database                    Written           Instances  Scan flops  Result
-==========================  ================  =========  ==========  ==========
-``3_2_chains.odb``          2026-12-25 07:16  40,811     4,924       PASS
-``3_place.odb``             2026-12-25 07:26  42,679     4,924       PASS
-``4_cts.odb``               2026-12-25 07:28  48,379     4,924       PASS
-==========================  ================  =========  ==========  ==========
-
-The chains measured on ``4_cts.odb``, after the clock tree was built, are
-listed in the following table. A parity of 1 means that ``scan_out``
-returns the pattern inverted.
+The check runs inside ``make signoff`` on the final layout of the frozen
+design and on that of the kit update ECO. Both passed in runs R17 and E17
+with the same chains, which are listed in the following table. A parity of
+1 means that ``scan_out`` returns the pattern inverted.
 
 =====  =======  =====  ======  ======
 Chain  Clock    Flops  Parity  Result
 =====  =======  =====  ======  ======
-0      clk      323    1       pass
-1      clk      324    0       pass
-2      clk      323    1       pass
-3      clk      324    0       pass
-4      clk      324    0       pass
-5      clk      323    1       pass
-6      clk      324    0       pass
-7      clk      323    1       pass
-8      clk      324    0       pass
-9      clk      324    0       pass
-10     clk      323    1       pass
-11     clk      324    0       pass
-12     clk      323    1       pass
-13     clk      324    0       pass
-14     clk      324    0       pass
-15     aclk     70     0       pass
+0      clk      658    0       pass
+1      clk      658    0       pass
+2      clk      658    0       pass
+3      clk      658    0       pass
+4      clk      658    0       pass
+5      clk      658    0       pass
+6      clk      658    0       pass
+7      clk      659    1       pass
+8      clk      658    0       pass
+9      clk      658    0       pass
+10     clk      658    0       pass
+11     clk      658    0       pass
+12     clk      658    0       pass
+13     clk      658    0       pass
+14     clk      659    1       pass
+15     aclk     55     1       pass
 =====  =======  =====  ======  ======
 
-The ``clk`` chains are balanced to within one flop. Chain 15 holds the 70
-``aclk`` flops and is shorter than the others, which costs nothing because
-a load takes as many cycles as the longest chain (324 cycles, 3.24 us at
-10 ns). Neither synchronizer first stage ends a chain. The stage of
-``u_axi_reset`` is flop 9 of 70 on chain 15, and the stage of
-``u_core_reset`` is flop 162 of 323 on chain 12.
+The 9,927 scan flops of the full design form 15 ``clk`` chains balanced to
+within one flop and chain 15 with the 55 ``aclk`` flops. The short chain
+costs nothing, because a load takes as many cycles as the longest chain
+(659 cycles, 6.59 us at 10 ns). Neither synchronizer first stage ends a
+chain. The first stage of ``u_reset_axi`` is flop 33 of 55 on chain 15,
+and that of ``u_reset_core`` is flop 532 of 658 on chain 9.
 
 4. Broken chain
 ===============
 
 With ``--fault`` the run ties ``SI`` of the middle flop of chain 5 to 0 in a
 copy of the netlist and simulates the copy. The expected lengths and
-parities still come from the intact netlist. On ``4_cts.odb`` the cut is at
-flop 162 of 323 (``threshold_q[48][1]``), and the run failed on chain 5
-alone, as follows.
+parities still come from the intact netlist. On the final layout of R17 the
+cut is at flop 330 of 658 (``irq_enable_watermark[56]``), and the run
+failed on chain 5 alone, as follows (about four minutes, most of it in
+``vvp``).
 
 .. code-block:: text
 
-   fault      chain 5, SI of flop 162 (threshold_q[48][1]$_SDFFCE_PN1P_) tied to 0
-   FAIL cut copy, chain 5: trace reaches 1'b0 instead of scan_in[5] after 162 flops from scan_out
-   FAIL cut copy, 161 scan flops on no chain, first count_q[238]$_SDFF_PN0_
-   FAIL chain 5: scan_out stuck at 0, first miss at cycle 324 (expected 1, read 0)
+   fault      chain 5, SI of flop 330 (irq_enable_watermark[56]$_DFF_P_) tied to 0
+   FAIL cut copy, chain 5: trace reaches 1'b0 instead of scan_in[5] after 329 flops from scan_out
+   FAIL cut copy, 329 scan flops on no chain, first doorbell_enable[0]$_DFF_P_
+   FAIL chain 5: scan_out stuck at 1, first miss at cycle 659 (expected 0, read 1)
    SCAN SHIFT FAIL
 
 Both the trace of the cut copy and the simulation found the fault, and the
