@@ -211,8 +211,10 @@ y = 24.960 to 66.960 um. Each macro has a halo of 2.16 um in x and
 1.08 um in y, which the global placer honours and which ``cut_rows`` removes
 from the rows. A soft placement blockage covers each pin channel, so the
 placer keeps logic out and the repair buffers of the macro inputs can still
-go there. ``place_macro`` puts the macro pins on tracks, which lowers each row
-by up to one M4 track (0.024 um) below the core edge.
+go there. ``place_macro`` puts the macro pins on M4 tracks, which can lift a
+macro past the core edge. Such a macro is stepped down by 0.012 um at a time
+until it lies inside, which lowers a row by less than one M4 track pitch
+(0.048 um).
 
 4.3 Pins
 --------
@@ -323,7 +325,7 @@ chains are stitched, every port gets a ``BUFx4_ASAP7_75t_L`` (``scan_en``,
 skips inputs under case analysis and inputs whose only loads are scan pins),
 ties are split per load, ``repair_design`` fixes slew,
 capacitance and fanout, and the cells are legalized and mirrored. Both modes
-hold ``scan_en`` constant, so repair leaves its 11,220 loads alone. Built by
+hold ``scan_en`` constant, so repair leaves its 11,220 loads (R17) alone. Built by
 ``repair_design`` with the case analysis lifted (runs R05 to R13), its tree
 ended in leaves of up to 68 loads driven by ``BUFx24``, whose routed slew
 broke the 320 ps limit at FF (R13: 324.4 ps on consumer 3's
