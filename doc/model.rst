@@ -153,8 +153,9 @@ a cover point that is never reached all end the run with an error.
 4. Results
 ==========
 
-The runs of ``make model`` on 4 threads printed the following figures. The
-host was shared with other jobs, so run times vary.
+The run of ``make model`` on 4 threads at commit 2d97256 printed the
+following figures. The host was running the flow beside it, so run times
+vary.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +168,12 @@ host was shared with other jobs, so run times vary.
    * - Message model
      - 2,555,264
      - 12,766,094
-     - 54 s
+     - 64 s
      - No error found
    * - Pipeline model
      - 320,656
      - 1,855,730
-     - 37 s
+     - 42 s
      - No error found
 
 The verifiers ended with the following lines.
@@ -180,11 +181,10 @@ The verifiers ended with the following lines.
 .. code-block:: text
 
    model eqm_messages
-           2555264 states, 12766094 rules fired in 54s.
+           2555264 states, 12766094 rules fired in 64s.
    model eqm_pipeline
-           320656 states, 1855730 rules fired in 37s.
+           320656 states, 1855730 rules fired in 42s.
 
-Of the pipeline time, 8 s is the search and the rest the liveness proof.
 All cover points were reached. The counts of the cases that the pipeline
 model must contain are listed in the following table.
 
