@@ -81,3 +81,37 @@ endef
 # The frozen design with the kit's rules, the ECO with its derived rules
 $(eval $(call views_rules,views,$(VIEWS_FROM),$(VIEWS_DIR),$(PLATFORM_DIR)/rcx_patterns.rules))
 $(eval $(call views_rules,eco-views,$(ECO_VIEWS_FROM),$(ECO_VIEWS_DIR),$(ECO_VIEWS_FROM)/rcx_patterns.rules))
+
+# ----------------------------------------------------------------------------
+# Integration figures of a recorded run
+# ----------------------------------------------------------------------------
+# BUILD_FOLDER holds a run's eqm/, eco/, signoff/ and scan_shift/ folders,
+# as make signoff leaves them. The ECO's views are written under
+# HANDOFF_DIR when the run kept none. The figures of both levels go to
+# HANDOFF_DIR/RUN/figures.txt.
+BUILD_FOLDER ?= build
+RUN          ?= frozen
+ECO_RUN      ?= eco
+HANDOFF_DIR  ?= build/handoff
+
+HANDOFF_VIEWS     = $(BUILD_FOLDER)/eqm/views
+HANDOFF_ECO_VIEWS = $(if $(wildcard $(BUILD_FOLDER)/eco/views/eqm.spef),$(BUILD_FOLDER)/eco/views,$(HANDOFF_DIR)/$(ECO_RUN)/views)
+
+.PHONY: handoff-figures
+
+handoff-figures:
+	@test -f $(HANDOFF_VIEWS)/eqm.spef || { echo "handoff-figures: no views in $(HANDOFF_VIEWS)"; exit 1; }
+	$(if $(filter $(HANDOFF_DIR)/%,$(HANDOFF_ECO_VIEWS)),$(MAKE) eco-views ECO_VIEWS_FROM=$(BUILD_FOLDER)/eco ECO_VIEWS_DIR=$(HANDOFF_ECO_VIEWS))
+	@mkdir -p $(HANDOFF_DIR)/$(RUN) $(HANDOFF_DIR)/$(ECO_RUN)
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEWS_DIR=$(HANDOFF_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
+	    $(STA) -threads $(THREADS) -no_splash -exit scripts/clock_pin_skew.tcl > $(HANDOFF_DIR)/$(RUN)/skew_$$corner.txt || exit 1; \
+	  VIEWS_DIR=$(HANDOFF_ECO_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
+	    $(STA) -threads $(THREADS) -no_splash -exit scripts/clock_pin_skew.tcl > $(HANDOFF_DIR)/$(ECO_RUN)/skew_$$corner.txt || exit 1; \
+	done
+	@{ $(PYTHON) scripts/handoff_figures.py $(RUN) $(BUILD_FOLDER)/eqm $(BUILD_FOLDER)/signoff/eqm \
+	     $(HANDOFF_VIEWS) --skew $(HANDOFF_DIR)/$(RUN)/skew_*.txt && \
+	   $(PYTHON) scripts/handoff_figures.py $(ECO_RUN) $(BUILD_FOLDER)/eco $(BUILD_FOLDER)/signoff/eqm_eco \
+	     $(HANDOFF_ECO_VIEWS) --skew $(HANDOFF_DIR)/$(ECO_RUN)/skew_*.txt --frozen $(BUILD_FOLDER)/eqm \
+	     --limits signoff/eqm_eco.limits.toml; } > $(HANDOFF_DIR)/$(RUN)/figures.txt
+	@cat $(HANDOFF_DIR)/$(RUN)/figures.txt
