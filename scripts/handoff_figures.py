@@ -71,6 +71,9 @@ failed = [name for name, value in checks.items() if value.get("status") == "fail
 print(f"failed checks: {', '.join(failed) or 'none'}")
 print(f"setup WNS func SS {figure('setup_slack_func_SS_ns') * 1000:+.1f} ps, "
       f"hold WNS func FF {figure('hold_slack_func_FF_ns') * 1000:+.1f} ps")
+for name in ("drc", "lvs"):
+    for note in check(name).get("notes", []):
+        print(f"{name} note: {note}")
 
 # ----------------------------------------------------------------------------
 # Outline and pins, from the final DEF
