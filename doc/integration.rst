@@ -16,34 +16,32 @@ SDC of each mode. The block is an L whose northeast quarter is left to the
 cluster's interrupt controller and register fabric. The SoC places two
 copies, one for each cluster of eight DSP cores.
 
-The block is not signed off. The figures in this document come from the
-last two runs whose sign-off was recorded: R13, the frozen design (flow of
-commit a8e162d), and E13, the kit update ECO on R13 (section 8). R13
-failed sign-off on data slew at FF alone (12 pins, at most 4.4 ps over
-320 ps), and E13 on hold, one clock pin and data slew (section 8). The
-flow has changed since (runs R14 to R16), and the next recorded sign-off
-run of the present flow replaces every figure here. Each figure therefore
-stands in a table row, or a sentence, that names its run.
-``scripts/handoff_figures.py`` prints the figures of sections 1, 2, 3.2
-and 5 from a routed DEF and a sign-off folder, and
-``scripts/clock_pin_skew.tcl`` those of section 3.3 from a views folder.
-A figure marked (est.) rests on the typical-only fakeram views or on the
-abstract SRAM power, and is an estimate.
+The figures in this document come from the last recorded sign-off run.
+R17 is ``make signoff`` on a clean checkout of commit 1e7de71, and E17 is
+the kit update ECO on R17 in the same run (section 8). Both passed the
+sign-off command. The project's own clock report failed at both levels,
+so the block is not signed off (section 9). The flow has changed since,
+and the next recorded sign-off run replaces every figure here. Each figure
+therefore stands in a table row, or a sentence, that names its run.
+``make handoff-figures`` prints every figure of this document from the
+build folder of a run (section 7.1). A figure marked (est.) rests on the
+typical-only fakeram views or on the abstract SRAM power, and is an
+estimate.
 
 The outline and size are listed in the following table.
 
 =============================  ===============================  ==========
 Quantity                       Value                            Run
 =============================  ===============================  ==========
-Bounding box                   217.728 x 136.080 um             R13, E13
-Notch corner                   (108.864, 68.040) um             R13, E13
-Macros                         4 ``fakeram_256x64``,            R13, E13
+Bounding box                   217.728 x 136.080 um             R17, E17
+Notch corner                   (108.864, 68.040) um             R17, E17
+Macros                         4 ``fakeram_256x64``,            R17, E17
                                4 ``fakeram7_256x32``,
                                4,213.4 um2
-Standard cell area             7,858.0 um2                      R13
-                               7,914.1 um2                      E13
-Placed standard cells          51,436                           R13
-                               52,154                           E13
+Standard cell area             8,016.7 um2                      R17
+                               8,058.4 um2                      E17
+Placed standard cells          52,501                           R17
+                               53,186                           E17
 =============================  ===============================  ==========
 
 2. Ports
@@ -60,33 +58,34 @@ track, its long side across the edge. The north edge carries no pin.
 ==============  ===============================================  =====  =====  ===================  ========
 Edge            Interface, in order                              Pins   Layer  Span along the edge  Run
 ==============  ===============================================  =====  =====  ===================  ========
-West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R13,E13
+West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R17,E17
                 north, each with valid, ready, queue and
                 descriptor
-South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R13,E13
-Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R13,E13
+South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R17,E17
+Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R17,E17
 facing          and R channels, north from the inner corner
-Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R13,E13
+Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R17,E17
 facing          ``doorbell_*`` core by core, east from the                     126.636
                 inner corner
-East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R13,E13
+East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R17,E17
 south arm       and ``scan_out`` chain by chain
 ==============  ===============================================  =====  =====  ===================  ========
 
 Spans are in um from the die origin at the southwest corner. The
-west-facing notch edge lies at x = 108.864 um and the south-facing one at
-y = 68.040 um. ``clk`` sits at (110.892, 67.944) um and ``aclk`` at
-(108.768, 70.092) um, both about 2 um from the inner corner. The kit update
-ECO moves no pin, which its sign-off checks against the frozen layout.
-The supply pins are given in section 5.1.
+west-facing notch edge lies at x = 108.864 um and the south-facing one at y
+= 68.040 um. On R17 and E17 ``clk`` sits at (110.892, 67.944) um and
+``aclk`` at (108.768, 70.092) um, both about 2 um from the inner corner.
+The kit update ECO moves no pin, which its sign-off checks against the
+frozen layout. The supply pins are given in section 5.1.
 
 2.2 Budgets
 -----------
 
-The port budgets are listed in the following table. The external delays
-count from the mean clock arrival at the block's registers (section 3.2),
-with 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation,
-and the time left inside is that at SS in the functional mode.
+The port budgets are listed in the following table, as the hand-off SDC
+of R17 and E17 sets them. The external delays count from the mean clock
+arrival at the block's registers (section 3.2), with 35 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation. The time left inside is
+that at SS in the functional mode.
 
 ==========================================  ======  ==========  ==========  ===========
 Ports                                       Clock   Input       Output      Left inside
@@ -170,20 +169,20 @@ clocks check measures it. It is listed in the following table.
 =====  ======  ========  =========  ===========
 Run    Corner  ``clk``   ``aclk``   aclk - clk
 =====  ======  ========  =========  ===========
-R13    SS      342.8 ps  339.0 ps   -3.8 ps
-R13    TT      252.7 ps  247.9 ps   -4.8 ps
-R13    FF      201.1 ps  194.8 ps   -6.3 ps
-E13    SS      353.1 ps  345.2 ps   -7.8 ps
-E13    TT      259.6 ps  252.1 ps   -7.5 ps
-E13    FF      206.2 ps  197.7 ps   -8.5 ps
+R17    SS      351.4 ps  339.6 ps   -11.8 ps
+R17    TT      259.2 ps  248.5 ps   -10.6 ps
+R17    FF      206.4 ps  195.1 ps   -11.2 ps
+E17    SS      360.9 ps  344.6 ps   -16.3 ps
+E17    TT      265.8 ps  251.9 ps   -13.9 ps
+E17    FF      211.4 ps  197.6 ps   -13.9 ps
 =====  ======  ========  =========  ===========
 
-The port budgets count from these means, so the cluster must balance its
-tree to each clock pin as to a sink of that insertion delay. The clock
-must reach the ``clk`` pin earlier than the cluster's registers at the
-producer, consumer and notification ports by the ``clk`` figure of each
-corner, and reach the ``aclk`` pin earlier than the AXI fabric's registers
-by the ``aclk`` figure. The earliest and latest register arrivals that the Liberty models
+The port budgets count from these means. The cluster's registers at the
+producer, consumer and notification ports must therefore take ``clk``
+later than the ``clk`` pin by the ``clk`` figure of each corner, and the
+AXI fabric's registers must take ``aclk`` later than the ``aclk`` pin by
+the ``aclk`` figure. The two pins themselves take one latency (section
+3.3). The earliest and latest register arrivals that the Liberty models
 carry are listed in section 7.4.
 
 3.3 Skew between the clock pins
@@ -203,20 +202,27 @@ Run    Corner  Setup,      Hold,      Setup,      Hold,
                clk to      clk to     aclk to     aclk to
                aclk        aclk       clk         clk
 =====  ======  ==========  =========  ==========  =========
-R13    SS      509.1 ps    50.7 ps    129.5 ps    103.8 ps
-R13    TT      684.7 ps    31.7 ps    417.0 ps    60.9 ps
-R13    FF      783.8 ps    17.4 ps    572.7 ps    36.9 ps
-E13    SS      493.3 ps    63.5 ps    96.9 ps     94.4 ps
-E13    TT      677.3 ps    39.5 ps    394.5 ps    55.7 ps
-E13    FF      778.8 ps    22.2 ps    556.5 ps    34.2 ps
+R17    SS      498.3 ps    25.3 ps    100.1 ps    97.1 ps
+R17    TT      679.2 ps    15.2 ps    383.9 ps    58.4 ps
+R17    FF      780.5 ps    8.6 ps     548.2 ps    36.5 ps
+E17    SS      482.3 ps    30.2 ps    63.9 ps     93.8 ps
+E17    TT      670.8 ps    18.8 ps    356.0 ps    55.7 ps
+E17    FF      774.8 ps    11.2 ps    526.2 ps    34.6 ps
 =====  ======  ==========  =========  ==========  =========
 
-``aclk`` may therefore arrive at most 17.4 ps after ``clk`` and at most
-36.9 ps before it on R13 (22.2 and 34.2 ps on E13), both bounds set by hold
+``aclk`` may therefore arrive at most 8.6 ps after ``clk`` and at most
+36.5 ps before it on R17 (11.2 and 34.6 ps on E17), both bounds set by hold
 at FF. The binding paths run from the register file's read data to
 ``s_axi_rdata`` and from the AXI request registers to the register file.
 The slacks include the sign-off uncertainty and derates, and were measured
-with ``scripts/clock_pin_skew.tcl`` on the views of R13 and E13.
+with ``scripts/clock_pin_skew.tcl`` on the views of R17 and E17.
+
+The ``aclk`` tree reaches its registers 10.6 to 11.8 ps sooner than the
+``clk`` tree on R17 (13.9 to 16.3 ps on E17, section 3.2). A cluster that
+balanced each pin to its own insertion delay would therefore deliver
+``aclk`` 11.2 ps after ``clk`` at FF on R17 (13.9 ps on E17), beyond the
+bound, and hold between the register file and the AXI front end would
+fail. The cluster must deliver both pins with the same latency instead.
 
 4. Resets
 =========
@@ -265,21 +271,24 @@ resets must be held high.
 5.1 Supply pins
 ---------------
 
-The block's supply pins are its M9 straps, listed in the following table.
-They run north to south over the core of each arm.
+The block's supply pins are its M9 straps, which run north to south over
+the core of each arm, and the M8 straps below them, which run east to
+west. The abstract LEF lists both as supply pins. They are listed in the
+following table.
 
 =====  =====  ======  ========  ========  ==============================  ========
 Net    Layer  Straps  Width     Pitch     Strap centres                   Run
 =====  =====  ======  ========  ========  ==============================  ========
-VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R13, E13
-VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R13, E13
+VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R17, E17
+VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R17, E17
+VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R17, E17
+VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R17, E17
 =====  =====  ======  ========  ========  ==============================  ========
 
-Five straps of each net lie over the west arm (133.938 um long) and five
-over the south arm (65.969 um long). The M8 straps below them (1.6 um wide
-at 21.6 um pitch, running east to west) carry the supply alone, and the
-abstract LEF lists them as supply pins too. The grid below M8 is described
-in the flow document, section 6.
+Five M9 straps of each net lie over the west arm (133.938 um long) and five
+over the south arm (65.969 um long). The M8 straps are 205.744 um long
+below the notch and 97.744 um long beside it. Both layers carry the supply
+alone. The grid below M8 is described in the flow document, section 6.
 
 5.2 Static drop
 ---------------
@@ -293,14 +302,14 @@ following table, at the TT supply of 0.7 V.
 =====  =====  ======================  ==================================================
 Run    Rail   Worst drop              Where
 =====  =====  ======================  ==================================================
-R13    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-R13    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
-E13    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-E13    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+R17    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+R17    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+E17    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+E17    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
 =====  =====  ======================  ==================================================
 
 The limit of 3% per rail is shared between the block and the cluster,
-because their drops add. On R13 the block leaves 1.37% (9.6 mV) on VDD and
+because their drops add. On R17 the block leaves 1.37% (9.6 mV) on VDD and
 0.93% (6.5 mV) on VSS for the cluster's grid up to the M9 straps (est.).
 That holds only if the cluster feeds every strap. A grid that reaches fewer
 straps, or only their ends, gives a larger drop inside the block, which was
@@ -311,33 +320,35 @@ not analysed.
 
 Sign-off takes the power of the final netlist, with its extracted
 parasitics, on the testbench's sustained workload (``test=workload``,
-6,484.6 ns) in the functional mode at TT, with ``clk`` at the signed-off
-period. The activity comes from a simulation without cell delays, so
-glitch power is not counted. The power is listed in the following table.
+6,484.6 ns on R17 and E17) in the functional mode at TT, with ``clk`` at
+the signed-off period. The activity comes from a simulation without cell
+delays, so glitch power is not counted. The power is listed in the
+following table.
 
 =====  ================  ==========  =========  =======  ================
 Run    Total             Clock tree  Registers  Logic    SRAMs
 =====  ================  ==========  =========  =======  ================
-R13    49.87 mW (est.)   3.70 mW     2.14 mW    4.34 mW  39.68 mW (est.)
-E13    50.20 mW (est.)   3.80 mW     2.15 mW    4.56 mW  39.69 mW (est.)
+R17    49.83 mW (est.)   3.63 mW     2.14 mW    4.38 mW  39.68 mW (est.)
+E17    50.17 mW (est.)   3.73 mW     2.15 mW    4.60 mW  39.69 mW (est.)
 =====  ================  ==========  =========  =======  ================
 
 For each SRAM, sign-off adds the specification's figure for analysis to
 what the typical-only fakeram Liberty gives. The power of each SRAM is
 listed in the following table.
 
-=====  ===================  ======  ============  ========  ==============
-Run    Macro                Count   Liberty       Added     Each
-=====  ===================  ======  ============  ========  ==============
-R13    ``fakeram_256x64``   4       2.46 mW       3.0 mW    5.46 mW (est.)
-R13    ``fakeram7_256x32``  4       2.46 mW       2.0 mW    4.46 mW (est.)
-E13    ``fakeram_256x64``   4       2.47 mW       3.0 mW    5.47 mW (est.)
-E13    ``fakeram7_256x32``  4       2.46 mW       2.0 mW    4.46 mW (est.)
-=====  ===================  ======  ============  ========  ==============
+=====  ===================  ======  ===============  ========  ==============
+Run    Macro                Count   Liberty          Added     Each
+=====  ===================  ======  ===============  ========  ==============
+R17    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
+R17    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
+E17    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
+E17    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
+=====  ===================  ======  ===============  ========  ==============
 
-The SRAMs take about 80% of the total, so the total and the static drop
-are estimates as well. Whether the added figure already covers what the
-Liberty gives was not checked, so the SRAM power may be counted high.
+The SRAMs take 80% of the total on R17 and 79% on E17, so the total and the
+static drop are estimates as well. Whether the added figure already covers
+what the Liberty gives was not checked, so the SRAM power may be counted
+high.
 
 6. Test
 =======
@@ -346,15 +357,15 @@ Every flop is an ``SDFH`` scan flop, stitched into 16 chains from
 ``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds the ``aclk`` flops alone,
 so no chain changes clock and no lockup latch is needed. The ``SDFH`` cell
 has only an inverted output, so each flop inverts the data, and a chain of
-odd parity returns its pattern inverted. The chains of R13's final layout
-are listed in the following table.
+odd parity returns its pattern inverted. The chains of the final netlists
+of R17 and E17, which are the same, are listed in the following table.
 
 ====================  =======  =======  ======  ========
 Chains                Clock    Flops    Parity  Run
 ====================  =======  =======  ======  ========
-0 to 6, 8 to 13       clk      658      0       R13
-7, 14                 clk      659      1       R13
-15                    aclk     55       1       R13
+0 to 6, 8 to 13       clk      658      0       R17, E17
+7, 14                 clk      659      1       R17, E17
+15                    aclk     55       1       R17, E17
 ====================  =======  =======  ======  ========
 
 The inputs take the values of the following table in the scan_shift mode.
@@ -370,13 +381,22 @@ Port                    Shift
 ``scan_in[15:0]``       Chain data, 2.5 ns budget (section 2.2)
 ======================  ==================================================
 
-A load takes 659 cycles, 6.59 us at 100 MHz. In function ``scan_mode`` and
-``scan_en`` must be held at 0, ``scan_in`` is ignored and ``scan_out`` is
-unobserved. ``scripts/scan_shift.sh`` traces the chains from the final
-netlist and simulates a shift through every one of them (R13: pass, 9,927
-flops). Shift timing is judged by sign-off in the scan_shift mode (R13:
-setup +54.7 ps and hold +0.4 ps at SS). Capture was not simulated, no test
-patterns were generated, and the chains of E13 were not simulated.
+A load takes 659 cycles on R17 and E17, 6.59 us at 100 MHz. In function
+``scan_mode`` and ``scan_en`` must be held at 0, ``scan_in`` is ignored and
+``scan_out`` is unobserved. ``scripts/scan_shift.sh`` traces the chains
+from the final netlist and simulates a shift of 1,382 cycles through every
+one of them. It passed on R17 and on E17 (9,927 flops). Shift timing is
+judged by sign-off in the scan_shift mode, as listed in the following
+table.
+
+=====  ==========  =========  =========
+Run    Setup, SS   Hold, SS   Hold, FF
+=====  ==========  =========  =========
+R17    +43.9 ps    +8.4 ps    +5.1 ps
+E17    +31.9 ps    +13.8 ps   +6.0 ps
+=====  ==========  =========  =========
+
+Capture was not simulated, and no test patterns were generated.
 
 7. Hand-off views
 =================
@@ -387,22 +407,32 @@ patterns were generated, and the chains of E13 were not simulated.
 The views are written by make from a final database folder, with the
 committed scripts alone. The targets are listed in the following table.
 
-=======================  ======================================================
-Target                   Writes
-=======================  ======================================================
-``make views``           Views of ``build/eqm`` in ``build/eqm/views``, after
-                         the flow's final stage
-``make eco-views``       Views of the ECO's ``build/eco`` in
-                         ``build/eco/views``, with the ECO's derived
-                         extraction rules
-``make views-read``      Read-back of the views (section 7.5)
-``make eco-views-read``  Read-back of the ECO's views
-=======================  ======================================================
+========================  ======================================================
+Target                    Writes
+========================  ======================================================
+``make views``            Views of ``build/eqm`` in ``build/eqm/views``, after
+                          the flow's final stage
+``make eco-views``        Views of the ECO's ``build/eco`` in
+                          ``build/eco/views``, with the ECO's derived
+                          extraction rules
+``make views-read``       Read-back of the views (section 7.5)
+``make eco-views-read``   Read-back of the ECO's views
+``make handoff-figures``  Every figure of this document for both levels of a
+                          run, in ``build/handoff/RUN/figures.txt``
+========================  ======================================================
 
 ``VIEWS_FROM`` and ``VIEWS_DIR`` (``ECO_VIEWS_FROM`` and ``ECO_VIEWS_DIR``
 for the ECO) point the targets at the folder of another run, which is then
-read as it stands. With ``make -j2`` and four threads a session, the views
-of R13 took about four minutes and their read-back about two.
+read as it stands. ``make handoff-figures`` takes the run's build folder
+in ``BUILD_FOLDER`` and the names of its two levels in ``RUN`` and
+``ECO_RUN``. It times the paths between the clocks on the views of each
+level at each corner (section 3.3), and writes the ECO's views under
+``build/handoff`` when the run kept none.
+
+The views of R17 took 7.6 min of tool time in the run. The run kept no
+views of E17, so ``make handoff-figures`` wrote them from E17's final
+database after the run, in 8.4 min of tool time with four threads a
+session.
 
 7.2 Files
 ---------
@@ -436,7 +466,7 @@ File                               Content
 
 Sign-off extracts SS, TT and FF with one set of rules, the kit's for the
 frozen design and the derived rules for the ECO, so one SPEF serves all
-three corners. The SPEF of R13 and that of E13 equal sign-off's own
+three corners. The SPEF of R17 and that of E17 equal sign-off's own
 extractions.
 
 7.3 Constraints
@@ -480,34 +510,37 @@ Supplies             ``VDD`` and ``VSS`` as supply pins at the corner's
                      voltage
 ===================  =========================================================
 
-The level above counts the delay of its own drivers. A
-``BUFx4_ASAP7_75t_L`` on ``clk`` adds 18.7 ps at SS and 8.0 ps at FF to
-every arc of R13, and one on a data input adds 5 to 8 ps at SS. The clocks
-must be propagated into the model: with an ideal clock, OpenSTA takes the
-clock at the model's registers and removes the model's insertion delay from
-every arc.
+The level above counts the delay of its own drivers, the one on each clock
+pin included. The clocks must be propagated into the model: with an ideal
+clock, OpenSTA takes the clock at the model's registers and removes the
+model's insertion delay from every arc.
 
 The model gives each output one clock-to-output arc, the latest arrival,
-which also serves hold. At FF the earliest arrival is up to 15.9 ps sooner
-on R13 and 15.7 ps on E13 (``s_axi_awready``), so hold at the level above
-on paths from the block's outputs is optimistic by that much unless it is
-timed flat with ``eqm.v`` and ``eqm.spef``.
+which also serves hold. Hold at the level above on paths from the block's
+outputs is therefore optimistic by the gap to the earliest arrival, unless
+it is timed flat with ``eqm.v`` and ``eqm.spef``. The read-back measures
+that gap (section 7.5), and has not been run on the views of R17 and E17.
+On R13, the last views read back, it was at most 15.9 ps at FF
+(``s_axi_awready``).
 
-The insertion delays of the model are the earliest and latest register
-arrivals, for a rising edge and without derates. They are listed in the
-following table in ps. The mean from which the budgets count, with 5%
-derates, is given in section 3.2.
+The insertion delays of the model are the earliest and latest arrivals at
+the clock pins of the block's registers and SRAMs, for a rising edge and
+without derates. They are listed in the following table in ps. The
+earliest ``clk`` arrival of R17 and E17 is at an SRAM clock pin that the
+tree taps far ahead of the registers (section 9). Its load comes from the
+typical-only fakeram Liberty, so it is an estimate. The mean from which the
+budgets count, with 5% derates, is given in section 3.2.
 
-=====  ======  =======  =======  ========  ========
-Run    Corner  clk min  clk max  aclk min  aclk max
-=====  ======  =======  =======  ========  ========
-R13    SS      268.1    360.7    321.7     346.0
-R13    TT      200.0    270.5    235.5     251.9
-R13    FF      161.1    226.4    185.4     197.1
-E13    SS      277.8    380.7    325.9     354.2
-E13    TT      206.7    286.3    238.5     257.4
-E13    FF      166.2    233.9    187.6     201.0
-=====  ======  =======  =======  ========  ========
+=====  ======  ==============  =======  ========  ========
+Run    Corner  clk min         clk max  aclk min  aclk max
+=====  ======  ==============  =======  ========  ========
+R17    SS      189.8 (est.)    401.7    322.6     350.7
+R17    TT      141.6 (est.)    303.5    236.0     255.3
+R17    FF      114.0 (est.)    247.6    185.8     199.6
+E17    SS      194.3 (est.)    417.4    327.0     356.7
+E17    TT      145.1 (est.)    315.6    239.1     259.3
+E17    FF      116.9 (est.)    257.6    187.9     202.4
+=====  ======  ==============  =======  ========  ========
 
 Every port is registered at a flop, so no arc of the model passes through
 an SRAM, and none rests on the typical-only fakeram views.
@@ -521,10 +554,11 @@ under a one-instance top in OpenROAD, checks the supply pins and the
 obstructions, links, and reads the arcs of 14 ports.
 ``scripts/read_views_flat.tcl`` times ``eqm.v`` with ``eqm.spef`` and each
 mode's SDC in sta at the same corner. It computes the same arcs flat and
-the worst slack with the sign-off drivers and loads. On R13 and E13 the
-setup and hold arcs equal the flat ones to 0.1 ps, clock-to-output is 0.2
-to 0.6 ps early, and the worst slack of every mode and corner is within
-0.65 ps of sign-off's.
+the worst slack with the sign-off drivers and loads. The read-back has not
+been run on the views of R17 and E17. On R13 and E13, the last views read
+back, the setup and hold arcs equalled the flat ones to 0.1 ps,
+clock-to-output was 0.2 to 0.6 ps early, and the worst slack of every mode
+and corner was within 0.65 ps of sign-off's.
 
 8. Kit update ECO
 =================
@@ -533,43 +567,53 @@ After sign-off the kit bans SLVT sequential cells and every AOI or OAI cell
 with four logic inputs, and raises the unit wire capacitance of M1 to M7 by
 12%. The ECO absorbs both on the frozen routed database, and its views are
 built with ``make eco-views`` under the derived extraction rules (section
-7.1). The kit update ECO document gives the steps. What the ECO of run E13
-changed on R13 is listed in the following table.
+7.1). The kit update ECO document gives the steps. What the ECO of run E17
+changed on R17 is listed in the following table.
 
 ====================================  ===========================================  ========
 Change                                Extent                                       Run
 ====================================  ===========================================  ========
-Banned cells replaced                 591 four-input AOI and OAI cells, each       E13
+Banned cells replaced                 591 four-input AOI and OAI cells, each       E17
                                       by its AO or OA twin and an inverter in
                                       place (560 ``OAI22x1``, 23 ``AOI211x1``
-                                      and 8 ``AOI22x1``). R13 held no SLVT
+                                      and 8 ``AOI22x1``). R17 held no SLVT
                                       sequential cell.
-Timing repair                         1,315 cells and 2,883 nets changed, then     E13
-                                      45 threshold swaps after routing
-Routing                               Whole design routed again inside the kept    E13
-                                      guides
-Kept standard cells in place          99.99% (54,127 of 54,130)                    E13
-Macros, pins, outline                 Unchanged                                    E13
+Timing repair                         1,278 cells and 2,800 nets changed, then     E17
+                                      24 cells and 53 nets in a second pass on
+                                      the extraction of the first pass's
+                                      routes. No threshold swap was needed
+                                      after routing.
+Routing                               3,126 nets routed again after the first      E17
+                                      pass and 131 after the second, with every
+                                      other wire kept
+Kept standard cells in place          99.98% (55,184 of 55,195)                    E17
+Macros, pins, outline                 Unchanged                                    E17
 ====================================  ===========================================  ========
 
 For the cluster the ECO changes the netlist, the SPEF, the GDS and the
 timing models, but not the abstract's pins or outline. Its effect on the
-figures of this document is given by the E13 rows of each table. E13
-failed sign-off on hold at FF (-2.4 ps on one scan hop between queues 40
-and 41), on one register clock pin (76.9 ps at TT against 60 ps) and on
-data slew (59 pins, up to 375.1 ps at FF). Later ECO runs on R13 changed
-how the ECO routes, and their figures are given in the kit update ECO
-document, section 5. None of them has passed sign-off.
+figures of this document is given by the E17 rows of each table. E17
+passed sign-off with +11.1 ps of setup at SS and +6.0 ps of hold at FF,
+against +29.9 ps and +5.1 ps on R17. The ECO widened the gap between the
+two clock trees by 2.7 to 4.5 ps (section 3.2).
 
 9. Open items
 =============
 
 The following items are open for integration.
 
-1. The block is not signed off, and the figures of this document are those
-   of R13 and E13. The next recorded sign-off run of the present flow, and
-   of the ECO on it, replaces each table row. ``scripts/handoff_figures.py``
-   and ``scripts/clock_pin_skew.tcl`` give the new rows.
+1. The block is not signed off. R17 and E17 passed the sign-off command,
+   but the project's own clock report failed at both levels. With the SRAM
+   clock pins counted, the ``clk`` spread at SS is 202.2 ps on R17 and
+   213.4 ps on E17 against the plan's 116.3 ps, because the tree taps bank
+   2's descriptor SRAM 141.9 ps ahead of the mean on R17. The registers
+   alone span 105.3 ps on R17. The report puts the ``aclk`` mean 11.7 ps
+   from the ``clk`` mean at SS on R17 and 16.2 ps on E17, against 10 ps.
+   The cluster must therefore not balance the two clock pins to their own
+   insertion delays (section 3.3). The flow after commit 1e7de71 narrows
+   the SRAM taps and balances ``aclk`` more finely, and has not yet been
+   through a recorded sign-off run. That run replaces each table row, and
+   ``make handoff-figures`` gives the new rows.
 2. The fakerams have typical-only timing views and no layout, so their
    timing is derated by 10% at every corner and their cells in the GDS are
    empty. Power and static drop (section 5) are estimates until real SRAM
@@ -579,13 +623,15 @@ The following items are open for integration.
    together.
 4. The Liberty gives each output one clock-to-output arc, so hold at the
    level above on paths from the block's outputs is optimistic by the
-   spread given in section 7.4. Only the ``func`` mode has a Liberty.
+   gap given in section 7.4. Only the ``func`` mode has a Liberty.
 5. The skew between the clock pins (section 3.3) was measured on the views
-   of R13 and E13 only, with the block's own drivers and loads.
+   of R17 and E17 only, with the block's own drivers and loads.
 6. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
-   on 62 of the die's 308 windows (R13).
+   on 62 of the die's 308 windows (R17 and E17).
 7. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 8. No test patterns were generated, and capture was not simulated.
+9. The read-back of the views (section 7.5) has not been run on R17 or
+   E17.
