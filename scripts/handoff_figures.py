@@ -71,6 +71,12 @@ failed = [name for name, value in checks.items() if value.get("status") == "fail
 print(f"failed checks: {', '.join(failed) or 'none'}")
 print(f"setup WNS func SS {figure('setup_slack_func_SS_ns') * 1000:+.1f} ps, "
       f"hold WNS func FF {figure('hold_slack_func_FF_ns') * 1000:+.1f} ps")
+# Own checks that missed stand in signoff/pending with their run.
+pending = [line for line in need(Path("signoff/pending")).read_text().splitlines() if f"(run {run})" in line]
+for line in pending:
+    print(f"pending: {line}")
+if not pending:
+    print(f"pending: no entry names run {run}")
 for name in ("drc", "lvs"):
     for note in check(name).get("notes", []):
         print(f"{name} note: {note}")
