@@ -188,8 +188,9 @@ carry are listed in section 7.4.
 3.3 Skew between the clock pins
 -------------------------------
 
-The block's two trees are balanced to each other inside, so the cluster
-must deliver ``clk`` and ``aclk`` to their pins with equal latency. A skew
+The block's two trees are balanced to each other inside, to within the
+differences of section 3.2, so the cluster must deliver ``clk`` and
+``aclk`` to their pins with equal latency. A skew
 between the pins moves every path between the two clocks. When ``aclk``
 arrives later than ``clk``, the setup of paths from ``aclk`` to ``clk`` and
 the hold of paths from ``clk`` to ``aclk`` lose the skew. When it arrives
