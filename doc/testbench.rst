@@ -267,8 +267,12 @@ tracks more than a thousand stored events for most of it.
 7. Mutation results
 ===================
 
-The mutation check of ``signoff/eqm.toml`` (coverage and mutants only) gave
-the results in the following table for two draws.
+The mutation check of ``signoff/eqm.toml`` gave the results in the following
+table for two draws. The columns before and after are the bench without and
+with the refill rounds of the full run. The figures after are those that
+sign-off recorded in run R17 (draw 1, the default draw) and those of
+``signoff run signoff/eqm.toml --only mutants --seed 2`` at commit 2d97256
+(draw 2), which left the same survivors as the table below.
 
 ====  ===============  ===============  ===============  ===============
 Draw  All, before      All, after       Control, before  Control, after
