@@ -117,8 +117,9 @@ names ``NAME_twin`` and ``NAME_invert``, joined by the net
 
 Parasitics estimated on global routes were not usable here. The global
 router takes a detailed-routed net as routed, and the routes it rebuilds
-from the frozen guides miss pins (``EST-0026``), which read -29.2 ps of
-setup at SS where the extraction gives -7.6 ps. A fresh global route
+from the frozen guides miss pins (``EST-0026``), so its setup figures at SS
+were more than 20 ps worse than the extraction's in a trial on R13 that was
+not recorded. A fresh global route
 skipped every routed net, and ``repair_design`` then stopped on
 ``RSZ-0074``.
 
