@@ -66,6 +66,13 @@ R17   1e7de71  sign-off (clean)     +29.9 ps   0 ps       +5.1 ps    0         0
 E17   1e7de71  sign-off (ECO)       +11.1 ps   0 ps       +6.0 ps    0         0       8,058 um2  kit update on R17 in the same run,
                                                                                                   two repair passes: SIGNOFF PASS;
                                                                                                   own clock check fails as on R17
+R18   81163cb  global route         -21.8 ps   -21.8 ps   -1.9 ps    0         --      8,120 um2  preview of the changed tree stage on
+                                                                                                  a clean clone; one gate enable, not
+                                                                                                  routed (R17 record, section 6)
+R19   fe505e1  sign-off (clean)     +19.8 ps   0 ps       +8.9 ps    0         0       8,049 um2  make signoff on a clean checkout,
+                                                                                                  flow of 81163cb: SIGNOFF PASS; own
+                                                                                                  clock check fails (aclk 11.2 ps at
+                                                                                                  FF); setup margin missed
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew
@@ -81,7 +88,8 @@ R01 to R04 have records of their own in this folder, R05 to R07 share
 ``r09_padding_and_markers.rst``, R12 and R13 share
 ``r12_repair_after_routing.rst``, E13 and E14 share ``eco13_kit_update.rst``,
 E15 and E16 share ``eco15_incremental_route.rst``, R14 to R16 share
-``r14_planned_trees.rst``, R17 has ``r17_clean_signoff.rst`` and E17 ``e17_clean_eco.rst``. The figures of R14 and R16 are the flow's own after
+``r14_planned_trees.rst``, R17 has ``r17_clean_signoff.rst`` and E17 ``e17_clean_eco.rst``, R19 has
+``r19_clean_signoff.rst`` and E19 ``e19_clean_eco.rst``. The figures of R14 and R16 are the flow's own after
 routing the repair's changes, and those of R15 are at global route. The DRC figures are the router's own counts:
 R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of

@@ -9,14 +9,24 @@ and interrupts, and an AXI4-Lite slave on a divided clock reaches thresholds,
 masks and status. The block is implemented flat on ASAP7 for 860.16 MHz at
 SS (0.63 V, 100 C) with 5% on-chip variation, in an L-shaped outline.
 
-![Routed design, run R17](runs/eqm_route.png)
+![Routed design, run R19](runs/eqm_route.png)
 
-The picture shows run R17 after detailed routing, M2 to M7: the L, the
+The picture shows run R19 after detailed routing, M2 to M7: the L, the
 descriptor SRAMs along the north edge of the west arm and the link SRAMs
 at the east end of the south arm, with the densest wiring over the queue
 table in the south arm.
 
 ## Status
+
+Run R19 is `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+commit `fe505e1` (flow of `81163cb`), with `build/` empty
+(`runs/r19_clean_signoff.rst`). It gave `SIGNOFF PASS eqm: 28 passed`
+(lock compared) with setup +19.8 ps, hold +8.9 ps, clock pin slew 50.5 ps
+at TT, data slew 244.0 ps and IR drop 1.63%/2.07%. Its own clock report
+fails on one item, `aclk` 11.2 ps ahead of `clk` at FF against 10 ps, and
+the setup figure misses the plan's +30 ps margin. Its kit update ECO (E19)
+had not finished when this was written, and the table below still gives
+R17 and E17.
 
 Both levels pass the sign-off command, and neither is **signed off**,
 because one of the project's own checks fails on both. Run R17 is `make
