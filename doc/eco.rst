@@ -259,14 +259,25 @@ TT, 301.0 ps of data slew at FF, and 99.98% of the kept cells in place. The
 second repair changed 24 cells and 53 nets, and routing its changes
 (131 nets) took setup from +30.3 to +11.1 ps.
 
+Run E19 did the same on run R19, the released frozen design
+(``runs/e19_clean_eco.rst``). Sign-off passed, with +11.2 ps of setup at
+SS, +8.3 ps of hold at FF in both modes and +13.8 ps at SS in
+``scan_shift``, 56.1 ps of clock pin slew at TT, 249.3 ps of data slew at
+SS, and 99.98% of the kept cells in place. The second repair changed 26
+cells and 56 nets, and routing its changes (125 nets) took setup from
++30.3 to +10.9 ps on the flow's own extraction. The worst untouched
+endpoints stayed within 1.1 ps of R19's under the scaled extraction.
+
 6. Open items
 =============
 
-- The project's own clock report fails on E17 as on R17. With the SRAM
-  clock pins counted, the ``clk`` register spread is 213.4 ps at SS
-  against 116.3 ps, and ``aclk`` is 16.2 ps from ``clk`` at SS and 13.8 ps
-  at FF against 10 ps. ``signoff/pending`` holds the miss.
+- The project's own clock report fails on E19 on the ``aclk`` balance.
+  ``aclk`` is 12.3 ps ahead of ``clk`` at SS and 13.5 ps at FF against
+  10 ps, because the kit update slowed the ``clk`` tree by 9.8 ps and the
+  ``aclk`` tree by 5.8 ps at SS, on top of R19's 8.3 and 11.2 ps. The ECO
+  does not rebalance the trees. ``signoff/pending`` holds the miss.
 - Nets that the repair makes or resizes are estimated on placement and
   move by up to 86 ps of setup once routed, with or without the unchanged
   wires kept (run E15). The second pass repairs them on their extracted
-  routes, and in E17 routing its changes still moved setup by 19 ps.
+  routes, and in E17 and E19 routing its changes still moved setup by 19
+  to 20 ps.

@@ -373,8 +373,9 @@ any clock net that drives registers, clock gates or macros, whether or not
 it also drives a buffer of a lower level. R17 counted only nets without
 such a buffer (442 moved, 291 split), and its two worst clock pins at TT
 (61.4 and 58.3 ps before the routed repair split them) sat on mixed nets.
-Counting those too moved 524 buffers and split 444 leaves on R17's
-placement, which has not yet been routed. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
+Counting those too moved 524 buffers and split 444 leaves in R19, whose
+routed clock pins were all under 57 ps at TT (50.5 ps at worst), so no leaf
+was split after routing. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
 spacing. The 64 queue-tail groups share the bit-slice columns of the queue
 table, and 14 of their double-spaced roots lost the rule in global routing
 (run R09).
@@ -390,8 +391,10 @@ descriptor SRAM 1.9 ps behind the mean once routed (R13), because the wire
 to the pin came on top. A window of 60 to 140 ps at the pin, which the
 routed design kept within a few ps, let one SRAM run 142 ps ahead, and the
 SRAM pins count among the clock sinks of the register spread (R17: 202.2 ps
-against 116.3 ps). On R17's placement the taps now lead by 26.5 to
-46.4 ps. A ``BUFx12`` at the branch's driver instead, which drove the long
+against 116.3 ps). In R19 the taps lead by 26.5 to 46.4 ps on the
+estimate. Routed at SS the descriptor SRAMs lead by 19.0 to 33.0 ps, but
+the link SRAMs lost 20 to 42 ps and three of them arrive 2.1 to 6.1 ps
+after the mean, for a reason not yet traced (R19 record, section 4). A ``BUFx12`` at the branch's driver instead, which drove the long
 wire to the pin, gave the SRAM pins 61 to 128 ps of slew at TT (R14). The
 clock wires are estimated on M5. The SDC is read again with
 ``::clock_tree_built`` set to 1. The builder balances each clock alone, so
@@ -399,7 +402,10 @@ clock wires are estimated on M5. The SDC is read again with
 register arrival up to that of ``clk`` and one stage past it, and the inner
 stages of that chain then become ``BUFx2``, about 7 ps faster each, until
 ``aclk`` is within 3.5 ps of ``clk``. ``BUFx4`` stages alone stopped 7.8 ps
-short on R17, which read 11.7 ps once routed.
+short on R17, which read 11.7 ps once routed. With the ``BUFx2`` stages
+R19 ended 2.8 ps short on the estimate and read 8.3 ps at SS and 11.2 ps
+at FF once routed, because the balance is judged at SS alone and routing
+moved ``aclk`` 5.5 ps further ahead.
 The chains are then stitched again along the trees
 (section 5), and setup (40 ps margin) and then hold (10 ps margin, keeping
 the setup margin) are repaired at both corners. Without the setup margin in
@@ -611,12 +617,15 @@ edge and one SI opened, ``check_floorplan.py`` reported::
 10. Run figures
 ===============
 
-The full-design runs R01 to R03b, their commits and figures are in the run
-table (``runs/runs.rst``). On the full design (45,139 cells at synthesis,
-9,927 flops, 511 clock gates) a placement took 44 s of synthesis, 62 s of
-floorplan, 296 s of global placement and 259 s of repair and legal
-placement, and the clock tree 564 s, all on 8 threads. CI therefore spends
-about 12 minutes in ``make ci-place``.
+The full-design runs, their commits and figures are in the run table
+(``runs/runs.rst``). On the full design (45,139 cells at synthesis, 9,927
+flops, 511 clock gates) the released run R19 took 58 s of synthesis, 97 s
+of floorplan, 368 s of global placement, 71 s of chains and legal
+placement, 590 s of clock trees and 356 s of repair after them, 262 s of
+global route, 2,106 s of detailed route and 1,556 s of routed repair and
+its routing, all on 8 threads except detailed routing on 14
+(``logs/times.txt``). CI runs the stages through legal placement, about
+10 minutes of them.
 
 Before the RTL existed, the flow was brought up to GDS on a development
 netlist with the real ports, the eight macros, 4,924 flops and 72 clock

@@ -73,6 +73,10 @@ R19   fe505e1  sign-off (clean)     +19.8 ps   0 ps       +8.9 ps    0         0
                                                                                                   flow of 81163cb: SIGNOFF PASS; own
                                                                                                   clock check fails (aclk 11.2 ps at
                                                                                                   FF); setup margin missed
+E19   fe505e1  sign-off (ECO)       +11.2 ps   0 ps       +8.3 ps    0         0       8,095 um2  kit update on R19 in the same run,
+                                                                                                  two repair passes: SIGNOFF PASS;
+                                                                                                  own clock check fails (aclk 12.3 ps
+                                                                                                  at SS, 13.5 ps at FF)
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew

@@ -18,68 +18,64 @@ table in the south arm.
 
 ## Status
 
-Run R19 is `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit `fe505e1` (flow of `81163cb`), with `build/` empty
-(`runs/r19_clean_signoff.rst`). It gave `SIGNOFF PASS eqm: 28 passed`
-(lock compared) with setup +19.8 ps, hold +8.9 ps, clock pin slew 50.5 ps
-at TT, data slew 244.0 ps and IR drop 1.63%/2.07%. Its own clock report
-fails on one item, `aclk` 11.2 ps ahead of `clk` at FF against 10 ps, and
-the setup figure misses the plan's +30 ps margin. Its kit update ECO (E19)
-had not finished when this was written, and the table below still gives
-R17 and E17.
+Release 1.0 is described here. Its figures come from run R19, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `fe505e1` with
+`build/` empty (`runs/r19_clean_signoff.rst`), and from E19, the kit update
+ECO in the same run (`runs/e19_clean_eco.rst`). The flow of that commit is
+that of `81163cb`, since the commits between change documents only. The
+RTL is frozen at commit `8691377`, with the outline fixed in
+`flow/floorplan.tcl`.
 
-Both levels pass the sign-off command, and neither is **signed off**,
-because one of the project's own checks fails on both. Run R17 is `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `1e7de71`
-with `build/` empty (`runs/r17_clean_signoff.rst`), and E17 is the kit
-update ECO in the same run (`runs/e17_clean_eco.rst`). The run rebuilt
-every stage to GDS and the ECO, and gave `SIGNOFF PASS eqm: 27 passed`
-and `SIGNOFF PASS eqm_eco: 28 passed` (`runs/excerpts/r17_signoff.txt`,
-`runs/excerpts/e17_signoff.txt`, figures in `runs/signoff.csv`). Scan
-shift, SLVT share, floorplan and the four-state run pass at both levels.
-The clock report fails at both on the register spread at SS (202.2 and
-213.4 ps against 116.3 ps, from one SRAM tap 142 ps ahead of the mean) and
-on the `aclk` balance (11.7 and 16.2 ps against 10 ps), so `make signoff`
-ended with an error; `signoff/pending` lists both. The tree stage has
-changed since that run (open items), so the flow in the repository is not
-the one that R17 ran. The RTL is frozen at
-commit `8691377`, with the outline fixed in `flow/floorplan.tcl`. Each
-figure names its run; `runs/runs.rst` gives the commit of each run. CI
-passed in a clean clone at commit `81163cb`.
+| Level | Sign-off command | Own checks | Signed off |
+|---|---|---|---|
+| Frozen design (`signoff/eqm.toml`), R19 | `SIGNOFF PASS eqm: 28 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 11.2 ps ahead of `clk` at FF, limit 10 ps) | **no** |
+| Kit update ECO (`signoff/eqm_eco.toml`), E19 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 12.3 ps ahead at SS, 13.5 ps at FF) | **no** |
+
+Neither level is **signed off**, because the project's own clock report
+fails on both (`signoff/pending`). The `--release` runs of both levels
+therefore fail on the open pending rows, as the sign-off command intends
+(`runs/excerpts/r19_release.txt`, `runs/excerpts/e19_release.txt`). The
+figures are in `runs/signoff.csv`. Each figure names its run, and
+`runs/runs.rst` gives the commit of each run.
+
+The targets are listed against the measured results in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueue rate, sustained workload | >= 0.9 per cycle | 1.000 | bench `test=workload` |
-| Dequeue rate, sustained workload | >= 0.9 per cycle | 1.001 | bench `test=workload` |
-| Doorbell latency, uncontended | <= 6 cycles | 5 | bench `test=latency` |
-| First event latency, uncontended | <= 6 cycles | 5 | bench `test=latency` |
-| Batch interval, one queue | <= 2 cycles per event | 2.000 | bench `test=batch` |
-| Bench runs | all pass | 12 of 12 | `signoff --only design,bench` |
-| Coverage, lines and branches | >= 90% | 100%, 99.4% | `signoff --only coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R01 |
-| Starting utilization over the L | 52% | 52.09% | R02 |
-| Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um, notch corner (108.864, 68.040) | R02 |
-| Global route overflow | 0 | 0 | R17 |
-| Detailed route markers | 0 | 0 after eight passes | R17 |
-| Setup WNS, extracted, SS | >= 0 ps (plan: +30 ps) | +29.9 ps (`func`), +43.9 ps (`scan_shift`) | R17, sign-off |
-| Hold WNS, extracted | >= 0 ps (plan: +8 ps) | +5.1 ps (`func` and `scan_shift`, FF), +8.4 ps (`scan_shift`, SS) | R17, sign-off |
-| Clock pin slew at TT, worst pin | <= 60 ps (plan: 53 ps) | 49.8 ps | R17, sign-off |
-| Data slew, worst pin | <= 320 ps | 287.2 ps at FF | R17, sign-off |
-| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the ten M9 pins of each rail; estimate) | R17, sign-off |
-| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 351.3 ps, 339.6 ps | R17, own clock report |
-| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | FAIL: 202.2 ps with the SRAM pins, 105.3 ps for the registers alone | R17, as above |
-| `aclk` mean against `clk` mean | within 10 ps (plan 5.1) | FAIL: 11.7 ps at SS, 11.2 ps at FF | R17, as above |
-| SLVT share | <= 28% of cells | 3.39% | R17, final layout |
-| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R17 |
-| DRC, LVS | clean | clean (DRC on 62 of 308 windows) | R17, sign-off |
-| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.98% | E17, `scripts/check_eco.py` |
-| Kit update ECO: setup and hold WNS | >= 0 ps | +11.1 ps (`func`, SS), +6.0 ps (FF, both modes) | E17, sign-off |
-| Kit update ECO: untouched endpoints against R17 under the scaled RC | within a few ps | worst hold at FF +6.0 ps against +6.3 ps; near-critical moves -9.2 to +99.4 ps (setup), -6.8 to +9.4 ps (hold, FF) | E17, `scripts/untouched_paths.tcl` |
-| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 54.4 ps | E17, sign-off |
-| Kit update ECO: data slew, worst pin | <= 320 ps | 301.0 ps at FF | E17, sign-off |
-| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E17, sign-off |
-| Kit update ECO: sign-off with the scaled capacitance | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own clock report fails | E17 |
+| Enqueue rate, sustained workload | >= 0.9 per cycle | 1.000 | R19, bench `test=workload` |
+| Dequeue rate, sustained workload | >= 0.9 per cycle | 1.001 | R19, bench `test=workload` |
+| Doorbell latency, uncontended | <= 6 cycles | 5 | R19, bench `test=latency` |
+| First event latency, uncontended | <= 6 cycles | 5 | R19, bench `test=latency` |
+| Batch interval, one queue | <= 2 cycles per event | 2.000 | R19, bench `test=batch` |
+| Bench runs | all pass | 16 of 16 items | R19, sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.4% | R19, sign-off |
+| Mutants, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 90% (18 of 20) | R19, sign-off |
+| Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R19 |
+| Starting utilization over the L | 52% | 52.09% | R19, own floorplan check |
+| Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um (29,628 um2), notch corner (108.864, 68.040) | R19, sign-off goals |
+| Global route overflow | 0 | 0 | R19 |
+| Detailed route markers | 0 | 0 after ten passes | R19 |
+| Setup WNS, extracted, SS | >= 0 ps (plan: +30 ps) | +19.8 ps (`func`), +37.0 ps (`scan_shift`) | R19, sign-off |
+| Hold WNS, extracted | >= 0 ps (plan: +8 ps) | +8.9 ps (`func` and `scan_shift`, FF), +9.9 ps (`scan_shift`, SS) | R19, sign-off |
+| Clock pin slew at TT, worst pin | <= 60 ps (plan: 53 ps) | 50.5 ps | R19, sign-off |
+| Data slew, worst pin | <= 320 ps | 244.0 ps at SS | R19, sign-off |
+| Port register skew at SS (`clk`, `aclk`) | <= 58.1 ps, <= 116.3 ps | 39.3 ps, 8.7 ps | R19, sign-off |
+| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the ten M9 pins of each rail; estimate) | R19, sign-off |
+| Power, workload | none | 49.74 mW, 39.68 mW of it in the SRAMs (estimate) | R19, sign-off |
+| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 355.1 ps, 346.8 ps | R19, own clock report |
+| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 109.0 ps | R19, own clock report |
+| `aclk` mean against `clk` mean | within 10 ps at SS and FF (plan 5.1) | 8.3 ps at SS; FAIL: 11.2 ps at FF | R19, own clock report |
+| SLVT share | <= 28% of cells | 3.29% | R19, own check |
+| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R19, own check |
+| DRC, LVS | clean | clean; DRC on three draws of 62 of 308 windows (default, `--seed 2`, `--seed 3`) | R19, sign-off |
+| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.98% | E19, `scripts/check_eco.py` |
+| Kit update ECO: setup and hold WNS | >= 0 ps | +11.2 ps (`func`, SS), +8.3 ps (FF, both modes), +13.8 ps (`scan_shift`, SS) | E19, sign-off |
+| Kit update ECO: untouched endpoints against R19 under the scaled RC | within a few ps | worst setup +34.0 against +34.7 ps, hold at FF +8.4 against +9.5 ps; near-critical moves -1.9 to +101.1 ps (setup), -6.8 to +7.0 ps (hold, FF) | E19, `scripts/untouched_paths.tcl` |
+| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 56.1 ps | E19, sign-off |
+| Kit update ECO: data slew, worst pin | <= 320 ps | 249.3 ps at SS | E19, sign-off |
+| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E19, sign-off |
+| Kit update ECO: `aclk` mean against `clk` mean | within 10 ps at SS and FF | FAIL: 12.3 ps at SS, 13.5 ps at FF | E19, own clock report |
+| Kit update ECO: DRC | clean | clean on three draws (default, `--seed 2`, `--seed 3`) | E19, sign-off |
 
 ## Build and test
 
@@ -110,6 +106,7 @@ Other targets are listed in the following table.
 | `make views-read`, `make eco-views-read` | The views read back in fresh sessions and compared with flat timing |
 | `make eco` | Kit update ECO on the final database, under `build/eco/`, with its own checks |
 | `make own-checks` | Scan shift, SLVT share, clock targets and floorplan checks on the final layout |
+| `make handoff-figures BUILD_FOLDER=... RUN=... ECO_RUN=...` | Every figure of the integration notes from a recorded run's build folder |
 | `make signoff` | Every stage to GDS, the ECO, both sign-off runs and the own checks on both layouts (`SIGNOFF_ARGS=--record` records the figures) |
 
 ## Documents
@@ -119,46 +116,43 @@ Other targets are listed in the following table.
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testbench.rst`, `doc/model.rst`, `doc/scan.rst`, `doc/flow.rst`
 - `doc/eco.rst`: the kit update ECO
+- `doc/integration.rst`: integration notes for the level above, with the figures of R19 and E19
 - `runs/`: run table and records
 
 ## Open items
 
-- The own clock report fails on R17 and E17 (`signoff/pending`): one SRAM
-  tap (bank 2's descriptor SRAM) put its clock 142 ps ahead of the mean,
-  since the tree stage accepted leads of 60 to 140 ps, and the `aclk`
-  balance stopped in steps of about 25 ps. The flow after commit `1e7de71`
-  (`flow/cts_tree.tcl`) taps the SRAMs 25 to 50 ps ahead, ends the `aclk`
-  balance with `BUFx2` inner stages to within 3.5 ps, and counts clock nets
-  that drive flops and a lower-level buffer as leaves. On R17's placement
-  the tree stage then put the SRAMs 26.5 to 46.4 ps ahead and `aclk` 2.8 ps
-  ahead of `clk`, but the changed flow has not been routed or signed off,
-  and a clean `make signoff` must run again on it. Through global route
-  it read -21.8 ps of setup on one gate enable and -1.9 ps of hold at FF
-  (R17 record, section 6), which the routed repair has yet to be shown to
-  recover.
-- The plan's margins after routing (section 7.5) are met for setup in
-  `func` (+29.9 ps, 0.1 ps short) but not for hold (+5.1 ps at FF against
-  +8 ps, on a scan hop).
-- The routed repair still split two clock leaves of R17 (61.4 and 58.3 ps
-  at TT before the split), whose nets drive flops and a lower-level buffer
-  and were not treated as leaves by the tree stage at commit `1e7de71`.
-- The worst setup paths end on clock gate enables, whose clock pins the
-  tree builder places ahead of the registers behind them (R13: 212.7 ps
-  against 333.2 ps at SS). The flow carries that by margin; the gates'
-  lead is not reduced.
-- The kit update ECO (E17) passes sign-off with two repair passes, the
-  second on the extraction of the first pass's routes. Near-critical
-  endpoints that it left alone still move by up to 9 ps of setup and 7 ps
-  of hold, through the coupling of rerouted neighbours.
-- The detailed router stopped on an untouched pin without access point
-  (`DRT-1231`) in E16 and again in E17, each time on its first round; the
-  second round cleared it, and its cause is not known.
-- The hand-off views of R17 were built by its run and are not committed;
-  `make views` and `make eco-views` rebuild them. The integration notes
-  (`doc/integration.rst`) still carry R13's and E13's figures. The Liberty
-  gives each output one clock-to-output value, so hold at the level above
-  on paths from the block's outputs is optimistic by up to 15.9 ps at FF
-  (`runs/views_handoff.rst`), and only the `func` mode has a Liberty.
+- The own clock report fails on the `aclk` balance (`signoff/pending`):
+  `aclk` is 11.2 ps ahead of `clk` at FF in R19 (8.3 ps at SS), and
+  12.3 ps at SS and 13.5 ps at FF in E19, against 10 ps. The kit update
+  slowed the `clk` tree 4 ps more than the `aclk` tree at SS.
+  The tree stage balances the two means on the placement estimate at SS
+  alone, routing moved `aclk` a further 5.5 ps ahead, and the gap is
+  2.9 ps wider at FF than at SS (R19 record, section 3). The balance must
+  aim between the corners with the routed shift allowed for. Two
+  attempts (R17, R19) have missed it; the register spread (109.0 ps) and
+  the SRAM taps' spread now pass.
+- The plan's setup margin after routing (section 7.5) is missed: +19.8 ps
+  against +30 ps in R19 (R17: +29.9 ps). The routed repair reached
+  +31.1 ps, and routing its 352 changed nets took 11.3 ps of it. The worst
+  paths end on clock gate enables, whose clock arrives about 150 ps ahead
+  of the launching registers (R19 record, section 5). The flow carries
+  that by margin; the gates' lead is not reduced. The hold margin (+8 ps)
+  is met (+8.9 ps).
+- The link SRAMs of banks 0 to 2 are clocked 2.1 to 6.1 ps after the mean
+  register arrival at SS, where the plan puts every SRAM clock ahead of
+  the registers that drive it. The tree stage's estimate put them 26.5 to
+  40.2 ps ahead (R19 record, section 4).
+- The detailed router stopped on the same untouched pin without access
+  point (`DRT-1231`, `u_dequeue.g_consumer[7].second_meta[20]`, pin SE) in
+  E17 and E19, each time on its first round; the second round cleared it,
+  and its cause is not known.
+- Near-critical endpoints that the ECO left alone still move by up to 7 ps
+  of hold at FF through the coupling of rerouted neighbours (E19).
+- The Liberty gives each output one clock-to-output value, so hold at the
+  level above on paths from the block's outputs is optimistic by up to
+  16.4 ps at FF (R19, `runs/excerpts/r19_views_read.txt`), and only the
+  `func` mode has a Liberty. Views are not committed; `make views` and
+  `make eco-views` rebuild them.
 - The port driver (BUFx4, 5 fF), the `scan_out` budget in function and the
   2.5 ns budgets of the scan_shift mode are implementation choices, because
   the specification gives none.
