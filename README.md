@@ -28,14 +28,15 @@ RTL is frozen at commit `8691377`, with the outline fixed in
 
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
-| Frozen design (`signoff/eqm.toml`), R19 | `SIGNOFF PASS eqm: 28 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 11.2 ps ahead of `clk` at FF, limit 10 ps) | **no** |
+| Frozen design (`signoff/eqm.toml`), R19 | `SIGNOFF PASS eqm: 28 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 11.2 ps ahead of `clk` at FF, against the plan's 10 ps) | **no** |
 | Kit update ECO (`signoff/eqm_eco.toml`), E19 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 12.3 ps ahead at SS, 13.5 ps at FF) | **no** |
 
 Neither level is **signed off**, because the project's own clock report
-fails on both (`signoff/pending`). The `--release` runs of both levels
-therefore fail on the open pending rows, as the sign-off command intends
-(`runs/excerpts/r19_release.txt`, `runs/excerpts/e19_release.txt`). The
-figures are in `runs/signoff.csv`. Each figure names its run, and
+fails on both (`signoff/pending`). The sign-off command's release bars
+pass at both levels, with the recorded figures compared
+(`runs/excerpts/r19_release.txt`, `runs/excerpts/e19_release.txt`), since
+the pending rows name the project's own check and not one of the
+command's. The figures are in `runs/signoff.csv`. Each figure names its run, and
 `runs/runs.rst` gives the commit of each run.
 
 The targets are listed against the measured results in the following table.
