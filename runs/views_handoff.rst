@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. views_handoff.rst : hand-off views of R13 and E13 and their read-back
+.. views_handoff.rst : hand-off views of R13, E13, R19, E19, read back
 .. ----------------------------------------------------------------------------
 
-================================
-Hand-off views of R13 and E13
-================================
+============================================
+Hand-off views of R13, E13, R19 and E19
+============================================
 
 1. Start
 ========
@@ -207,3 +207,102 @@ R13 wrote identical views.
 - ``eqm_pg.v`` was not run through LVS, since no level above exists yet.
   The GDS is the flow's own stream, copied.
 - The L-shaped obstructions were read by OpenROAD only.
+
+7. Release views of R19 and E19
+===============================
+
+7.1 Building
+------------
+
+R19 and E19 are the frozen design and its kit update ECO from ``make
+signoff`` on a clean checkout of commit fe505e1. R19's views were written
+by the views step of that run into ``build/eqm/views``, in 7.6 min of tool
+time. The run keeps no views of the ECO, so E19's were written after it by
+``make eco-views`` from E19's database (``build/eco``) with its derived
+extraction rules, as the first step of ``make handoff-figures`` at commit
+d313adb. They took 9.5 min of tool time with four threads a session: 52 s
+for the layout views and extraction, 185 and 172 s for the two SDC files
+and 50 to 61 s for each Liberty. The SPEF of each level equals sign-off's
+own extraction at SS, TT and FF apart from the date line.
+
+R19's views were read back with ``make views-read`` on a copy of them at
+commit 23db3a3 (``runs/excerpts/r19_views_read.txt``), and E19's with
+``make eco-views-read`` at commit d313adb, in 3.8 min of tool time
+(``runs/excerpts/e19_views_read.txt``). On E19 the abstract read passed at
+every corner: all 1,838 signal pins have their Liberty ports, ``VDD`` has 6
+shapes on M8 and 10 on M9, ``VSS`` has 7 and 10, and M1 to M9 are
+obstructed over both arms and free over the notch.
+
+7.2 Flat timing
+---------------
+
+The worst slack of the flat read-back is listed in the following table
+beside the figures of the two sign-off runs (``setup_slack_*`` and
+``hold_slack_*`` of each level's report). Each cell gives setup and hold
+slack in ps.
+
+==========  ======  =================  ==================  =================  ==================
+Mode        Corner  R19 read-back      R19 sign-off        E19 read-back      E19 sign-off
+==========  ======  =================  ==================  =================  ==================
+func        SS      +19.79 / +15.02    +19.790 / +15.019   +10.90 / +14.23    +11.158 / +14.229
+func        TT      +167.04 / +11.60   +166.601 / +11.601  +147.13 / +11.37   +146.362 / +11.367
+func        FF      +242.83 / +8.93    +242.864 / +8.930   +221.57 / +8.33    +221.577 / +8.331
+scan_shift  SS      +37.44 / +9.57     +37.028 / +9.920    +37.79 / +14.01    +39.017 / +13.788
+scan_shift  TT      +316.41 / +11.60   +315.970 / +11.601  +316.21 / +11.37   +315.445 / +11.367
+scan_shift  FF      +470.76 / +8.93    +470.799 / +8.930   +466.52 / +8.33    +466.524 / +8.331
+==========  ======  =================  ==================  =================  ==================
+
+Most figures equal sign-off to 0.04 ps. The others differ by up to
+0.44 ps on R19 and 0.77 ps on E19, and by 1.23 ps on E19 in ``scan_shift``
+setup at SS. Each of them is set by a path from an input port
+(``cons_req_valid[5]``, ``scan_in[6]`` or ``rst_n``). Such a port's budget counts in the views from one register for all
+three corners and in sign-off from the register nearest that corner's own
+mean. On the path of E19 from ``rst_n`` to the count gate of queue 34,
+sign-off takes consumer 7's ``tail_meta[9]`` and the views take queue
+33's ``tail_flops[6]``, so the read-back is 1.23 ps lower. Every mode and
+corner has positive slack in both.
+
+7.3 Liberty against flat timing
+-------------------------------
+
+The arcs of the two models are listed in the following table (rising
+edge, 5 fF, ps), with clock-to-output and setup at SS and the earliest
+clock-to-output and hold at FF.
+
+=====================  ================  ======  =======  =======  =======  =======
+Port                   Arc               Corner  R19 Lib  R19      E19 Lib  E19
+                                                          flat              flat
+=====================  ================  ======  =======  =======  =======  =======
+``prod_ready[0]``      clock-to-output   SS      543.2    543.8    558.9    559.4
+``cons_rsp_valid[3]``  clock-to-output   SS      685.3    685.5    713.9    714.2
+``s_axi_rdata[0]``     clock-to-output   SS      456.2    456.5    462.1    462.4
+``prod_valid[0]``      setup             SS      -9.3     -9.3     -25.6    -25.6
+``s_axi_wdata[0]``     setup             SS      -217.5   -217.5   -223.5   -223.5
+``prod_ready[0]``      earliest output   FF      304.7    296.8    312.3    304.3
+``cons_rsp_valid[3]``  earliest output   FF      395.6    382.8    412.5    399.6
+``s_axi_rdata[0]``     earliest output   FF      252.0    245.0    254.9    247.8
+``prod_valid[0]``      hold              FF      135.6    135.6    138.2    138.2
+``s_axi_awaddr[2]``    hold              FF      92.6     92.6     95.2     95.2
+=====================  ================  ======  =======  =======  =======  =======
+
+Setup and hold equal the flat figures to the 0.1 ps printed on the six
+inputs sampled, at every corner, on both levels. Clock-to-output is 0.2 to
+0.6 ps below flat timing, as on R13. The largest differences come from the
+single clock-to-output arc, which the level above also takes for hold. On
+the ports sampled the earliest arrival is 6.7 to 13.3 ps earlier at FF and
+12.5 to 25.8 ps earlier at SS (``cons_rsp_valid[3]``). Over every output
+the largest spread is at ``s_axi_awready``, 16.4 ps at FF and 32.7 ps at
+SS on R19, and 16.3 and 32.8 ps on E19. The 5% derates, which the Liberty
+does not hold, add 18 to 31 ps to setup and 22 to 36 ps to clock-to-output
+at SS. The ECO's wires make E19's clock-to-output 4 to 29 ps later than
+R19's at SS, and its latest ``clk`` insertion 415.6 ps where R19 has
+400.9 ps.
+
+7.4 Not run
+-----------
+
+``eqm_pg.v`` of either level was not run through LVS, and the GDS is the
+flow's own stream, copied. The views of each level were built once, so
+no second build was compared with them. E19's views stand outside the
+run's build folder, in ``build/handoff/E19/views`` of the checkout that
+wrote them. The Liberty still models ``func`` alone.
