@@ -16,15 +16,14 @@ SDC of each mode. The block is an L whose northeast quarter is left to the
 cluster's interrupt controller and register fabric. The SoC places two
 copies, one for each cluster of eight DSP cores.
 
-The figures in this document come from the last recorded sign-off run.
-R17 is ``make signoff`` on a clean checkout of commit 1e7de71, and E17 is
-the kit update ECO on R17 in the same run (section 8). Both passed the
-sign-off command. The project's own clock report failed at both levels,
-so the block is not signed off (section 9). The flow has changed since,
-and the next recorded sign-off run replaces every figure here. Each figure
-therefore stands in a table row, or a sentence, that names its run.
-``make handoff-figures`` prints every figure of this document from the
-build folder of a run (section 7.1). A figure marked (est.) rests on the
+The figures in this document come from the released run. R19 is ``make
+signoff`` on a clean checkout of commit fe505e1, and E19 is the kit update
+ECO on R19 in the same run (section 8). Both passed the sign-off command.
+The project's own clock report failed at both levels on the balance of
+``aclk`` against ``clk``, so the block is not signed off (section 9). Each
+figure stands in a table row, or a sentence, that names its run. ``make
+handoff-figures`` prints every figure of this document from the build
+folder of a run (section 7.1). A figure marked (est.) rests on the
 typical-only fakeram views or on the abstract SRAM power, and is an
 estimate.
 
@@ -33,15 +32,15 @@ The outline and size are listed in the following table.
 =============================  ===============================  ==========
 Quantity                       Value                            Run
 =============================  ===============================  ==========
-Bounding box                   217.728 x 136.080 um             R17, E17
-Notch corner                   (108.864, 68.040) um             R17, E17
-Macros                         4 ``fakeram_256x64``,            R17, E17
+Bounding box                   217.728 x 136.080 um             R19, E19
+Notch corner                   (108.864, 68.040) um             R19, E19
+Macros                         4 ``fakeram_256x64``,            R19, E19
                                4 ``fakeram7_256x32``,
                                4,213.4 um2
-Standard cell area             8,016.7 um2                      R17
-                               8,058.4 um2                      E17
-Placed standard cells          52,501                           R17
-                               53,186                           E17
+Standard cell area             8,048.7 um2                      R19
+                               8,094.5 um2                      E19
+Placed standard cells          53,140                           R19
+                               53,850                           E19
 =============================  ===============================  ==========
 
 2. Ports
@@ -58,22 +57,22 @@ track, its long side across the edge. The north edge carries no pin.
 ==============  ===============================================  =====  =====  ===================  ========
 Edge            Interface, in order                              Pins   Layer  Span along the edge  Run
 ==============  ===============================================  =====  =====  ===================  ========
-West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R17,E17
+West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R19,E19
                 north, each with valid, ready, queue and
                 descriptor
-South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R17,E17
-Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R17,E17
+South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R19,E19
+Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R19,E19
 facing          and R channels, north from the inner corner
-Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R17,E17
+Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R19,E19
 facing          ``doorbell_*`` core by core, east from the                     126.636
                 inner corner
-East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R17,E17
+East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R19,E19
 south arm       and ``scan_out`` chain by chain
 ==============  ===============================================  =====  =====  ===================  ========
 
 Spans are in um from the die origin at the southwest corner. The
 west-facing notch edge lies at x = 108.864 um and the south-facing one at y
-= 68.040 um. On R17 and E17 ``clk`` sits at (110.892, 67.944) um and
+= 68.040 um. On R19 and E19 ``clk`` sits at (110.892, 67.944) um and
 ``aclk`` at (108.768, 70.092) um, both about 2 um from the inner corner.
 The kit update ECO moves no pin, which its sign-off checks against the
 frozen layout. The supply pins are given in section 5.1.
@@ -82,7 +81,7 @@ frozen layout. The supply pins are given in section 5.1.
 -----------
 
 The port budgets are listed in the following table, as the hand-off SDC
-of R17 and E17 sets them. The external delays count from the mean clock
+of R19 and E19 sets them. The external delays count from the mean clock
 arrival at the block's registers (section 3.2), with 35 ps of setup and
 8 ps of hold uncertainty and 5% on-chip variation. The time left inside is
 that at SS in the functional mode.
@@ -169,12 +168,12 @@ clocks check measures it. It is listed in the following table.
 =====  ======  ========  =========  ===========
 Run    Corner  ``clk``   ``aclk``   aclk - clk
 =====  ======  ========  =========  ===========
-R17    SS      351.4 ps  339.6 ps   -11.8 ps
-R17    TT      259.2 ps  248.5 ps   -10.6 ps
-R17    FF      206.4 ps  195.1 ps   -11.2 ps
-E17    SS      360.9 ps  344.6 ps   -16.3 ps
-E17    TT      265.8 ps  251.9 ps   -13.9 ps
-E17    FF      211.4 ps  197.6 ps   -13.9 ps
+R19    SS      355.1 ps  346.8 ps   -8.3 ps
+R19    TT      262.1 ps  252.7 ps   -9.4 ps
+R19    FF      208.7 ps  197.5 ps   -11.2 ps
+E19    SS      364.9 ps  352.6 ps   -12.3 ps
+E19    TT      268.9 ps  256.6 ps   -12.3 ps
+E19    FF      213.8 ps  200.3 ps   -13.5 ps
 =====  ======  ========  =========  ===========
 
 The port budgets count from these means. The cluster's registers at the
@@ -189,8 +188,8 @@ carry are listed in section 7.4.
 -------------------------------
 
 The block's two trees are balanced to each other inside, to within the
-differences of section 3.2, so the cluster must deliver ``clk`` and
-``aclk`` to their pins with equal latency. A skew
+differences of section 3.2 (8.3 to 11.2 ps on R19), so the cluster must
+deliver ``clk`` and ``aclk`` to their pins with equal latency. A skew
 between the pins moves every path between the two clocks. When ``aclk``
 arrives later than ``clk``, the setup of paths from ``aclk`` to ``clk`` and
 the hold of paths from ``clk`` to ``aclk`` lose the skew. When it arrives
@@ -203,27 +202,30 @@ Run    Corner  Setup,      Hold,      Setup,      Hold,
                clk to      clk to     aclk to     aclk to
                aclk        aclk       clk         clk
 =====  ======  ==========  =========  ==========  =========
-R17    SS      498.3 ps    25.3 ps    100.1 ps    97.1 ps
-R17    TT      679.2 ps    15.2 ps    383.9 ps    58.4 ps
-R17    FF      780.5 ps    8.6 ps     548.2 ps    36.5 ps
-E17    SS      482.3 ps    30.2 ps    63.9 ps     93.8 ps
-E17    TT      670.8 ps    18.8 ps    356.0 ps    55.7 ps
-E17    FF      774.8 ps    11.2 ps    526.2 ps    34.6 ps
+R19    SS      494.7 ps    20.1 ps    126.4 ps    95.7 ps
+R19    TT      674.3 ps    11.9 ps    415.5 ps    61.7 ps
+R19    FF      773.1 ps    6.4 ps     573.4 ps    37.8 ps
+E19    SS      473.1 ps    25.0 ps    91.5 ps     95.6 ps
+E19    TT      659.0 ps    15.4 ps    389.2 ps    61.8 ps
+E19    FF      761.7 ps    8.8 ps     559.2 ps    37.9 ps
 =====  ======  ==========  =========  ==========  =========
 
-``aclk`` may therefore arrive at most 8.6 ps after ``clk`` and at most
-36.5 ps before it on R17 (11.2 and 34.6 ps on E17), both bounds set by hold
+``aclk`` may therefore arrive at most 6.4 ps after ``clk`` and at most
+37.8 ps before it on R19 (8.8 and 37.9 ps on E19), both bounds set by hold
 at FF. The binding paths run from the register file's read data to
-``s_axi_rdata`` and from the AXI request registers to the register file.
-The slacks include the sign-off uncertainty and derates, and were measured
-with ``scripts/clock_pin_skew.tcl`` on the views of R17 and E17.
+``s_axi_rdata`` (``response_data[10]`` to ``s_axi_rdata[10]``) and from the
+AXI request registers to the register file (``request_data[9]`` to
+``irq_enable_watermark[1]``). The slacks include the sign-off uncertainty
+and derates, and were measured with ``scripts/clock_pin_skew.tcl`` on the
+views of R19 and E19.
 
-The ``aclk`` tree reaches its registers 10.6 to 11.8 ps sooner than the
-``clk`` tree on R17 (13.9 to 16.3 ps on E17, section 3.2). A cluster that
+The ``aclk`` tree reaches its registers 8.3 to 11.2 ps sooner than the
+``clk`` tree on R19 (12.3 to 13.5 ps on E19, section 3.2). A cluster that
 balanced each pin to its own insertion delay would therefore deliver
-``aclk`` 11.2 ps after ``clk`` at FF on R17 (13.9 ps on E17), beyond the
-bound, and hold between the register file and the AXI front end would
-fail. The cluster must deliver both pins with the same latency instead.
+``aclk`` 11.2 ps after ``clk`` at FF on R19 (13.5 ps on E19). That is
+beyond the bound of 6.4 ps (8.8 ps on E19), and hold from the register
+file to the AXI front end would fail. The cluster must deliver both pins
+with the same latency instead.
 
 4. Resets
 =========
@@ -280,15 +282,16 @@ following table.
 =====  =====  ======  ========  ========  ==============================  ========
 Net    Layer  Straps  Width     Pitch     Strap centres                   Run
 =====  =====  ======  ========  ========  ==============================  ========
-VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R17, E17
-VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R17, E17
-VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R17, E17
-VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R17, E17
+VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R19, E19
+VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R19, E19
+VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R19, E19
+VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R19, E19
 =====  =====  ======  ========  ========  ==============================  ========
 
-Five M9 straps of each net lie over the west arm (133.938 um long) and five
-over the south arm (65.969 um long). The M8 straps are 205.744 um long
-below the notch and 97.744 um long beside it. Both layers carry the supply
+On R19 and E19 five M9 straps of each net lie over the west arm
+(133.938 um long) and five over the south arm (65.969 um long). The M8
+straps are 205.744 um long below the notch and 97.744 um long beside it.
+Both layers carry the supply
 alone. The grid below M8 is described in the flow document, section 6.
 
 5.2 Static drop
@@ -303,15 +306,16 @@ following table, at the TT supply of 0.7 V.
 =====  =====  ======================  ==================================================
 Run    Rail   Worst drop              Where
 =====  =====  ======================  ==================================================
-R17    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-R17    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
-E17    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-E17    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+R19    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+R19    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+E19    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+E19    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
 =====  =====  ======================  ==================================================
 
 The limit of 3% per rail is shared between the block and the cluster,
-because their drops add. On R17 the block leaves 1.37% (9.6 mV) on VDD and
-0.93% (6.5 mV) on VSS for the cluster's grid up to the M9 straps (est.).
+because their drops add. On R19 and E19 the block leaves 1.37% (9.6 mV)
+on VDD and 0.93% (6.5 mV) on VSS for the cluster's grid up to the M9
+straps (est.).
 That holds only if the cluster feeds every strap. A grid that reaches fewer
 straps, or only their ends, gives a larger drop inside the block, which was
 not analysed.
@@ -321,7 +325,7 @@ not analysed.
 
 Sign-off takes the power of the final netlist, with its extracted
 parasitics, on the testbench's sustained workload (``test=workload``,
-6,484.6 ns on R17 and E17) in the functional mode at TT, with ``clk`` at
+6,484.6 ns on R19 and E19) in the functional mode at TT, with ``clk`` at
 the signed-off period. The activity comes from a simulation without cell
 delays, so glitch power is not counted. The power is listed in the
 following table.
@@ -329,8 +333,8 @@ following table.
 =====  ================  ==========  =========  =======  ================
 Run    Total             Clock tree  Registers  Logic    SRAMs
 =====  ================  ==========  =========  =======  ================
-R17    49.83 mW (est.)   3.63 mW     2.14 mW    4.38 mW  39.68 mW (est.)
-E17    50.17 mW (est.)   3.73 mW     2.15 mW    4.60 mW  39.69 mW (est.)
+R19    49.74 mW (est.)   3.52 mW     2.14 mW    4.40 mW  39.68 mW (est.)
+E19    50.08 mW (est.)   3.61 mW     2.15 mW    4.63 mW  39.69 mW (est.)
 =====  ================  ==========  =========  =======  ================
 
 For each SRAM, sign-off adds the specification's figure for analysis to
@@ -340,13 +344,13 @@ listed in the following table.
 =====  ===================  ======  ===============  ========  ==============
 Run    Macro                Count   Liberty          Added     Each
 =====  ===================  ======  ===============  ========  ==============
-R17    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
-R17    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
-E17    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
-E17    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
+R19    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
+R19    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
+E19    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
+E19    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
 =====  ===================  ======  ===============  ========  ==============
 
-The SRAMs take 80% of the total on R17 and 79% on E17, so the total and the
+The SRAMs take 80% of the total on R19 and 79% on E19, so the total and the
 static drop are estimates as well. Whether the added figure already covers
 what the Liberty gives was not checked, so the SRAM power may be counted
 high.
@@ -359,14 +363,14 @@ Every flop is an ``SDFH`` scan flop, stitched into 16 chains from
 so no chain changes clock and no lockup latch is needed. The ``SDFH`` cell
 has only an inverted output, so each flop inverts the data, and a chain of
 odd parity returns its pattern inverted. The chains of the final netlists
-of R17 and E17, which are the same, are listed in the following table.
+of R19 and E19, which are the same, are listed in the following table.
 
 ====================  =======  =======  ======  ========
 Chains                Clock    Flops    Parity  Run
 ====================  =======  =======  ======  ========
-0 to 6, 8 to 13       clk      658      0       R17, E17
-7, 14                 clk      659      1       R17, E17
-15                    aclk     55       1       R17, E17
+0 to 6, 8 to 13       clk      658      0       R19, E19
+7, 14                 clk      659      1       R19, E19
+15                    aclk     55       1       R19, E19
 ====================  =======  =======  ======  ========
 
 The inputs take the values of the following table in the scan_shift mode.
@@ -382,22 +386,24 @@ Port                    Shift
 ``scan_in[15:0]``       Chain data, 2.5 ns budget (section 2.2)
 ======================  ==================================================
 
-A load takes 659 cycles on R17 and E17, 6.59 us at 100 MHz. In function
+A load takes 659 cycles on R19 and E19, 6.59 us at 100 MHz. In function
 ``scan_mode`` and ``scan_en`` must be held at 0, ``scan_in`` is ignored and
 ``scan_out`` is unobserved. ``scripts/scan_shift.sh`` traces the chains
 from the final netlist and simulates a shift of 1,382 cycles through every
-one of them. It passed on R17 and on E17 (9,927 flops). Shift timing is
+one of them. It passed on R19 and on E19 (9,927 flops). Shift timing is
 judged by sign-off in the scan_shift mode, as listed in the following
 table.
 
-=====  ==========  =========  =========
+=====  ==========  =========  ==============
 Run    Setup, SS   Hold, SS   Hold, FF
-=====  ==========  =========  =========
-R17    +43.9 ps    +8.4 ps    +5.1 ps
-E17    +31.9 ps    +13.8 ps   +6.0 ps
-=====  ==========  =========  =========
+=====  ==========  =========  ==============
+R19    +37.0 ps    +9.9 ps    +8.9 ps (est.)
+E19    +39.0 ps    +13.8 ps   +8.3 ps
+=====  ==========  =========  ==============
 
-Capture was not simulated, and no test patterns were generated.
+The hold figure of R19 at FF is set by a path into bank 0's link SRAM, so
+it rests on the typical-only fakeram views. Capture was not simulated, and
+no test patterns were generated.
 
 7. Hand-off views
 =================
@@ -430,9 +436,9 @@ in ``BUILD_FOLDER`` and the names of its two levels in ``RUN`` and
 level at each corner (section 3.3), and writes the ECO's views under
 ``build/handoff`` when the run kept none.
 
-The views of R17 took 7.6 min of tool time in the run. The run kept no
-views of E17, so ``make handoff-figures`` wrote them from E17's final
-database after the run, in 8.4 min of tool time with four threads a
+The views of R19 took 7.6 min of tool time in the run. The run kept no
+views of E19, so ``make handoff-figures`` wrote them from E19's final
+database after the run, in 9.5 min of tool time with four threads a
 session.
 
 7.2 Files
@@ -467,7 +473,7 @@ File                               Content
 
 Sign-off extracts SS, TT and FF with one set of rules, the kit's for the
 frozen design and the derived rules for the ECO, so one SPEF serves all
-three corners. The SPEF of R17 and that of E17 equal sign-off's own
+three corners. The SPEF of R19 and that of E19 equal sign-off's own
 extractions.
 
 7.3 Constraints
@@ -520,28 +526,29 @@ The model gives each output one clock-to-output arc, the latest arrival,
 which also serves hold. Hold at the level above on paths from the block's
 outputs is therefore optimistic by the gap to the earliest arrival, unless
 it is timed flat with ``eqm.v`` and ``eqm.spef``. The read-back measures
-that gap (section 7.5), and has not been run on the views of R17 and E17.
-On R13, the last views read back, it was at most 15.9 ps at FF
-(``s_axi_awready``).
+that gap (section 7.5). Over every output it is largest at
+``s_axi_awready``, 16.4 ps at FF and 32.7 ps at SS on R19, and 16.3 and
+32.8 ps on E19.
 
 The insertion delays of the model are the earliest and latest arrivals at
 the clock pins of the block's registers and SRAMs, for a rising edge and
-without derates. They are listed in the following table in ps. The
-earliest ``clk`` arrival of R17 and E17 is at an SRAM clock pin that the
-tree taps far ahead of the registers (section 9). Its load comes from the
-typical-only fakeram Liberty, so it is an estimate. The mean from which the
-budgets count, with 5% derates, is given in section 3.2.
+without derates. They are listed in the following table in ps. On R19
+and E19 every SRAM clock pin arrives later than the earliest ``clk``
+register (at SS on R19, 322.1 ps or later against 301.3 ps in the
+project's clock report), so no figure of the table rests on the
+typical-only fakeram views. The mean from which the budgets count, with 5% derates, is given in
+section 3.2.
 
-=====  ======  ==============  =======  ========  ========
-Run    Corner  clk min         clk max  aclk min  aclk max
-=====  ======  ==============  =======  ========  ========
-R17    SS      189.8 (est.)    401.7    322.6     350.7
-R17    TT      141.6 (est.)    303.5    236.0     255.3
-R17    FF      114.0 (est.)    247.6    185.8     199.6
-E17    SS      194.3 (est.)    417.4    327.0     356.7
-E17    TT      145.1 (est.)    315.6    239.1     259.3
-E17    FF      116.9 (est.)    257.6    187.9     202.4
-=====  ======  ==============  =======  ========  ========
+=====  ======  =======  =======  ========  ========
+Run    Corner  clk min  clk max  aclk min  aclk max
+=====  ======  =======  =======  ========  ========
+R19    SS      279.3    400.9    327.8     356.4
+R19    TT      206.6    300.3    239.0     258.7
+R19    FF      165.6    245.6    187.5     201.6
+E19    SS      290.1    415.6    332.6     363.4
+E19    TT      214.9    308.1    242.4     263.3
+E19    FF      171.6    255.5    189.9     205.0
+=====  ======  =======  =======  ========  ========
 
 Every port is registered at a flop, so no arc of the model passes through
 an SRAM, and none rests on the typical-only fakeram views.
@@ -555,11 +562,16 @@ under a one-instance top in OpenROAD, checks the supply pins and the
 obstructions, links, and reads the arcs of 14 ports.
 ``scripts/read_views_flat.tcl`` times ``eqm.v`` with ``eqm.spef`` and each
 mode's SDC in sta at the same corner. It computes the same arcs flat and
-the worst slack with the sign-off drivers and loads. The read-back has not
-been run on the views of R17 and E17. On R13 and E13, the last views read
-back, the setup and hold arcs equalled the flat ones to 0.1 ps,
-clock-to-output was 0.2 to 0.6 ps early, and the worst slack of every mode
-and corner was within 0.65 ps of sign-off's.
+the worst slack with the sign-off drivers and loads. It was run on the
+views of R19 and of E19, and section 7 of the run record *Hand-off views
+of R13, E13, R19 and E19* gives its figures. On both levels the setup and
+hold arcs equalled the flat ones to 0.1 ps, and clock-to-output was 0.2 to
+0.6 ps early. The worst slack of
+every mode and corner was within 0.44 ps of sign-off's on R19. On E19 it
+was within 0.77 ps, except setup in the scan_shift mode at SS, which was
+1.23 ps below sign-off's (+37.79 against +39.02 ps). That path starts at
+``rst_n``, whose budget counts in the views from one register for all
+three corners and in sign-off from the register nearest the mean of SS.
 
 8. Kit update ECO
 =================
@@ -568,35 +580,37 @@ After sign-off the kit bans SLVT sequential cells and every AOI or OAI cell
 with four logic inputs, and raises the unit wire capacitance of M1 to M7 by
 12%. The ECO absorbs both on the frozen routed database, and its views are
 built with ``make eco-views`` under the derived extraction rules (section
-7.1). The kit update ECO document gives the steps. What the ECO of run E17
-changed on R17 is listed in the following table.
+7.1). The kit update ECO document gives the steps. What the ECO of run E19
+changed on R19 is listed in the following table.
 
 ====================================  ===========================================  ========
 Change                                Extent                                       Run
 ====================================  ===========================================  ========
-Banned cells replaced                 591 four-input AOI and OAI cells, each       E17
+Banned cells replaced                 591 four-input AOI and OAI cells, each       E19
                                       by its AO or OA twin and an inverter in
                                       place (560 ``OAI22x1``, 23 ``AOI211x1``
-                                      and 8 ``AOI22x1``). R17 held no SLVT
+                                      and 8 ``AOI22x1``). R19 held no SLVT
                                       sequential cell.
-Timing repair                         1,278 cells and 2,800 nets changed, then     E17
-                                      24 cells and 53 nets in a second pass on
+Timing repair                         1,302 cells and 2,838 nets changed, then     E19
+                                      26 cells and 56 nets in a second pass on
                                       the extraction of the first pass's
                                       routes. No threshold swap was needed
                                       after routing.
-Routing                               3,126 nets routed again after the first      E17
-                                      pass and 131 after the second, with every
-                                      other wire kept
-Kept standard cells in place          99.98% (55,184 of 55,195)                    E17
-Macros, pins, outline                 Unchanged                                    E17
+Routing                               3,204 nets routed again after the first      E19
+                                      pass and 125 after the second, with every
+                                      other wire kept and no marker left
+Kept standard cells in place          99.98% (55,823 of 55,834)                    E19
+Macros, pins, outline                 Unchanged                                    E19
 ====================================  ===========================================  ========
 
 For the cluster the ECO changes the netlist, the SPEF, the GDS and the
 timing models, but not the abstract's pins or outline. Its effect on the
-figures of this document is given by the E17 rows of each table. E17
-passed sign-off with +11.1 ps of setup at SS and +6.0 ps of hold at FF,
-against +29.9 ps and +5.1 ps on R17. The ECO widened the gap between the
-two clock trees by 2.7 to 4.5 ps (section 3.2).
+figures of this document is given by the E19 rows of each table. E19
+passed sign-off with +11.2 ps of setup at SS and +8.3 ps of hold at FF,
+against +19.8 ps and +8.9 ps (est.) on R19. The ECO widened the gap
+between the two clock trees by 2.3 to 4.0 ps (section 3.2), so its
+``aclk`` balance fails the project's clock report at SS as well as at FF
+(section 9).
 
 9. Open items
 =============
