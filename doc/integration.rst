@@ -617,36 +617,44 @@ between the two clock trees by 2.3 to 4.0 ps (section 3.2), so its
 
 The following items are open for integration.
 
-1. The block is not signed off. R17 and E17 passed the sign-off command,
-   but the project's own clock report failed at both levels. With the SRAM
-   clock pins counted, the ``clk`` spread at SS is 202.2 ps on R17 and
-   213.4 ps on E17 against the plan's 116.3 ps, because the tree taps bank
-   2's descriptor SRAM 141.9 ps ahead of the mean on R17. The registers
-   alone span 105.3 ps on R17. The report puts the ``aclk`` mean 11.7 ps
-   from the ``clk`` mean at SS on R17 and 16.2 ps on E17, against 10 ps.
-   The cluster must therefore not balance the two clock pins to their own
-   insertion delays (section 3.3). The flow after commit 1e7de71 narrows
-   the SRAM taps and balances ``aclk`` more finely, and has not yet been
-   through a recorded sign-off run. That run replaces each table row, and
-   ``make handoff-figures`` gives the new rows.
-2. The fakerams have typical-only timing views and no layout, so their
-   timing is derated by 10% at every corner and their cells in the GDS are
-   empty. Power and static drop (section 5) are estimates until real SRAM
-   views exist.
-3. The static drop assumes every M9 strap fed at the full supply. The
+1. The block is not signed off. R19 and E19 both pass the sign-off
+   command, but the project's own clock report fails at FF on the balance
+   of ``aclk`` against ``clk``, so neither level is signed off. On R19 the
+   ``aclk`` mean arrives 11.2 ps ahead of the ``clk`` mean at FF, against
+   the plan's 10 ps (8.3 ps at SS). On E19 it is 13.5 ps ahead at FF and
+   12.3 ps at SS, so the ECO's report fails at both corners. The register
+   spread passes on both, 109.0 ps at SS on R19 and 114.7 ps on E19
+   against the plan's 116.3 ps. The balance also lies beyond the hold
+   bound between the clock pins, so the cluster must not balance the two
+   pins to their own insertion delays (section 3.3).
+2. The plan's setup margin of +30 ps after routing is missed. R19 has
+   +19.8 ps and E19 +11.2 ps in the functional mode at SS. The hold margin
+   of +8 ps is met, with +8.9 ps (est.) on R19 and +8.3 ps on E19 at FF.
+3. The plan asks for every SRAM clock pin ahead of the registers that drive
+   it. The link SRAMs of banks 0 to 2 take their clock 2.1 to 6.1 ps after
+   the ``clk`` mean at SS on R19 and 5.0 to 9.4 ps after it on E19. The
+   worst hold path of R19 at FF ends at bank 0's link SRAM (+8.9 ps, est.).
+4. The fakerams have typical-only timing views and no layout, so their
+   timing is derated by 10% at every corner, every path that touches them
+   is an estimate, and their cells in the GDS are empty. Power and static
+   drop (section 5) are estimates until real SRAM views exist.
+5. The static drop assumes every M9 strap fed at the full supply. The
    cluster's grid and its share of the 3% limit have not been analysed
    together.
-4. The Liberty gives each output one clock-to-output arc, so hold at the
-   level above on paths from the block's outputs is optimistic by the
-   gap given in section 7.4. Only the ``func`` mode has a Liberty.
-5. The skew between the clock pins (section 3.3) was measured on the views
-   of R17 and E17 only, with the block's own drivers and loads.
-6. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
+6. The Liberty gives each output one clock-to-output arc, so hold at the
+   level above on paths from the block's outputs is optimistic by up to
+   16.4 ps at FF on R19 (section 7.4). Only the ``func`` mode has a
+   Liberty.
+7. The skew between the clock pins (section 3.3) was measured on the views
+   of R19 and E19 only, with the block's own drivers and loads.
+8. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
-   on 62 of the die's 308 windows (R17 and E17).
-7. The input driver, the output load, the functional ``scan_out`` budget
+   on 62 of the die's 308 windows in each draw, three draws on R19 (the
+   default and seeds 2 and 3) and one on E19, and every draw passed.
+9. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
-8. No test patterns were generated, and capture was not simulated.
-9. The read-back of the views (section 7.5) has not been run on R17 or
-   E17.
+10. No test patterns were generated, and capture was not simulated.
+11. The views of E19 were written after the run by ``make
+    handoff-figures`` and are kept outside the run's build folder. They
+    were built once, and no second build was compared with them.
