@@ -188,9 +188,9 @@ carry are listed in section 7.4.
 -------------------------------
 
 The block's two trees are balanced to each other inside, to within the
-differences of section 3.2 (8.3 to 11.2 ps on R19), so the cluster must
-deliver ``clk`` and ``aclk`` to their pins with equal latency. A skew
-between the pins moves every path between the two clocks. When ``aclk``
+differences of section 3.2, so the cluster must deliver ``clk`` and
+``aclk`` to their pins with equal latency. A skew between the pins moves
+every path between the two clocks. When ``aclk``
 arrives later than ``clk``, the setup of paths from ``aclk`` to ``clk`` and
 the hold of paths from ``clk`` to ``aclk`` lose the skew. When it arrives
 earlier, the other two lose it. The worst slack of each kind, timed flat on
