@@ -650,8 +650,8 @@ The following items are open for integration.
 8. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
-   on 62 of the die's 308 windows in each draw, three draws on R19 (the
-   default and seeds 2 and 3) and one on E19, and every draw passed.
+   on 62 of the die's 308 windows in each draw, three draws on each of R19
+   and E19 (the default and seeds 2 and 3), and every draw passed.
 9. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 10. No test patterns were generated, and capture was not simulated.

@@ -137,3 +137,27 @@ and the ``aclk`` tree by 5.8 ps, so the gap that R19 left (8.3 and
 not rebalance the trees, so the balance has to be met with room in the
 frozen design. ``make signoff`` therefore ended with an error, after both
 sign-off runs had passed.
+
+5. Release bars, DRC draws and views
+====================================
+
+``signoff run signoff/eqm_eco.toml --release`` on E19's build folder
+passed (``SIGNOFF PASS eqm_eco: 30 passed``,
+``runs/excerpts/e19_release.txt``), with the record check comparing E19's
+recorded figures. Besides the
+default draw of the run, the DRC was drawn with ``--seed 2`` and
+``--seed 3`` (``runs/excerpts/e19_drc_draws.txt``). The results are listed
+in the following table.
+
+=======  ===========  ==============  ==============
+Draw     Windows      Judged markers  Stock markers
+=======  ===========  ==============  ==============
+Default  62           0               45,705
+Seed 2   62           0               47,744
+Seed 3   62           0               47,383
+=======  ===========  ==============  ==============
+
+E19's views were written by ``make eco-views`` from E19's database, since
+the run keeps none for the ECO, and read back in fresh sessions
+(``runs/excerpts/e19_views_read.txt``, ``runs/views_handoff.rst``,
+section 7).

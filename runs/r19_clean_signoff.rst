@@ -145,3 +145,34 @@ at x = 136.7 um, passes a hold buffer of 106 ps, and ``place4005``
 globally, that net carries 24.2 fF and reaches the far load with 210.5 ps
 of slew, against 16.0 fF and 96.3 ps on the placement estimate. The
 routed extraction read -49.0 ps, and the routed repair recovered it.
+
+7. Release bars, DRC draws and views
+====================================
+
+``signoff run signoff/eqm.toml --release`` on R19's build folder passed
+(``SIGNOFF PASS eqm: 29 passed``, ``runs/excerpts/r19_release.txt``), with
+the record check comparing the 21 figures that R19 wrote to
+``runs/signoff.csv``. The own clock report's row in ``signoff/pending`` is
+under a key of the project's own, which the release bars do not read.
+
+The DRC deck samples 62 of the die's 308 windows a run. Besides the
+default draw of the run, ``--seed 2`` and ``--seed 3`` were drawn, each
+with its own ``--out``, and ``scripts/drc_windows.py`` lists the windows
+and markers of each draw (``runs/excerpts/r19_drc_draws.txt``). The window
+edges are approximate, because a window keeps whole the shapes that cross
+its edge. The results are listed in the following table.
+
+=======  ===========  ==============  ==============
+Draw     Windows      Judged markers  Stock markers
+=======  ===========  ==============  ==============
+Default  62           0               44,829
+Seed 2   62           0               46,814
+Seed 3   62           0               46,297
+=======  ===========  ==============  ==============
+
+The stock markers lie in 15 or 16 rules that the kit's own blocks break
+too, which the deck does not judge. R19's views, written by the run, were
+copied and read back in fresh sessions (``make views-read``,
+``runs/excerpts/r19_views_read.txt``). The flat read-back gave the same
+worst slacks as sign-off to within 0.4 ps (``runs/views_handoff.rst``,
+section 7).
