@@ -18,7 +18,9 @@ table in the south arm.
 
 ## Status
 
-Release 1.0 is described here. Its figures come from run R19, `make signoff
+Release 1.0 is commit `c9fc6f3` (tag `release-1.0`), and CI passed in a
+clean clone at it. The commits after it change this README only. Its
+figures come from run R19, `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit `fe505e1` with
 `build/` empty (`runs/r19_clean_signoff.rst`), and from E19, the kit update
 ECO in the same run (`runs/e19_clean_eco.rst`). The flow of that commit is
