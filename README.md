@@ -38,7 +38,9 @@ fails on both (`signoff/pending`). The sign-off command's release bars
 pass at both levels, with the recorded figures compared
 (`runs/excerpts/r19_release.txt`, `runs/excerpts/e19_release.txt`), since
 the pending rows name the project's own check and not one of the
-command's. The figures are in `runs/signoff.csv`. Each figure names its run, and
+command's. The release therefore rests on the best routed databases,
+which are not signed off, while the open class (the `aclk` balance) has
+had two attempts (R17, R19). The figures are in `runs/signoff.csv`. Each figure names its run, and
 `runs/runs.rst` gives the commit of each run.
 
 The targets are listed against the measured results in the following table.
