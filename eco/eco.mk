@@ -54,10 +54,11 @@ $(ECO_LIB_DIR)/.unpacked:
 $(ECO_BUILD)/stamps/5_3_clock: eqm-force $(ECO_START) $(ECO_BUILD)/kit_update.txt
 	$(call eqm_stamp,$(ECO_START) $(ECO_BUILD)/kit_update.txt $(SDC_FILES) flow/clock_slew.tcl,)
 
-# The frozen flow's margins. Under the scaled capacitance they left slew at
-# 375 ps and hold at -2.4 ps once the whole design was routed again (run
-# E13). Margins of 40% and 15 ps added 729 slew buffers, and routing again
-# then left hold at -41.2 ps (run E14), so the ECO keeps the flow's.
+# The routed repair's margins. Under the scaled capacitance the frozen
+# flow's left slew at 375 ps and hold at -2.4 ps once the whole design was
+# routed again (run E13). Margins of 40% and 15 ps added 729 slew buffers,
+# and routing again then left hold at -41.2 ps (run E14), so the ECO keeps
+# the flow's 25% slew margin and takes 8 ps of hold margin against its 10.
 ECO_SLEW_MARGIN := 25
 ECO_HOLD_MARGIN := 8
 

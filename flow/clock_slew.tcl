@@ -53,8 +53,8 @@ set_propagated_clock [all_clocks]
 # the slew: a leaf buffer of twice the drive took the worst pin of its
 # net from 71.4 to 65.7 ps (run R12). A leaf net whose sinks exceed the
 # target is therefore split. A second buffer of the same cell, fed from
-# the same net as the first, takes the half of the sinks farther from it
-# and is placed at their centre. The target leaves 3 ps for the rerouted
+# the same net as the first, takes one of two groups of the sinks found by
+# two-means (split_leaf in reroute.tcl) and is placed at their centre. The target leaves 3 ps for the rerouted
 # nets.
 set slew_target 57.0
 set sinks [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]]

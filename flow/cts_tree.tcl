@@ -38,8 +38,8 @@ set_propagated_clock [all_clocks]
 # on one leaf, however far apart they are placed, and sizes every gated
 # leaf BUFx12, which stacked up in the queue table (run R09). On R13 the
 # routed clock pin slew at TT followed the leaf's half perimeter with its
-# driver: under 42 ps up to 30 um for BUFx4 and up to 40 um for BUFx8,
-# under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
+# driver: under 42 ps up to 30 um for BUFx4, under 47 ps up to 40 um for
+# BUFx8, under 49 ps up to 80 um for BUFx12, and up to 56 ps beyond. Leaves are
 # therefore sized by that span, and one over 50 um is split in two, the
 # far half on a new buffer fed from the same net.
 # A leaf here is a clock net that drives registers, clock gates or macros,
@@ -305,21 +305,89 @@ estimate_parasitics -placement
 # The builder balances each clock on its own, and the small aclk tree came
 # out 187 ps ahead of clk at SS, which breaks hold on every path from the AXI
 # front end into the register file. BUFx4 stages of about 25 ps at the aclk
-# root bring its mean register arrival up to that of clk and one stage past
-# it. Stages that drive only the next stage then become BUFx2, which is
-# about 7 ps faster there, until aclk is within 3.5 ps of clk. With BUFx4
-# alone the balance stopped 7.8 ps short, and the routed design then read
-# 11.7 ps (run R17).
-set target [mean_arrival clk]
+# root bring its mean register arrival up to that of clk.
+#
+# The plan holds the two means within 10 ps at SS and at FF on the routed
+# design, and the kit update must keep them there. The balance is judged
+# here on the placement estimate, so it aims at the routed and updated
+# figures that the estimate predicts. R19 left this stage with aclk 1.6 ps
+# ahead at SS and 6.1 ps at FF (the plan's measure: every register, midway
+# between early and late), and read 8.3 and 11.2 ps once routed and 12.3
+# and 13.5 ps after the kit update (E19). Routing thus moved aclk 6.7 ps
+# ahead at SS and 5.1 ps at FF, and the kit update 4.0 and 2.3 ps more,
+# since its wire capacitance slows the long clk tree more than the short
+# aclk tree. The stages are set so that the worst of the four predicted
+# gaps is smallest: BUFx4 stages until their midpoint is at or past zero,
+# then each inner stage becomes BUFx2 (about 7 ps faster at SS) or BUFx3
+# where that lowers the worst gap. With R19's figures that aims at about
+# 14 ps behind at SS on the estimate, and 5.6 ps predicted at worst.
+# R19's swaps, judged at SS alone, stepped over a 3.5 ps window and read
+# 8.3 and 11.2 ps routed; R17's BUFx4 stages alone read 11.7 ps.
+set aclk_shift {slow {routed 6.7 updated 10.7} fast {routed 5.1 updated 7.4}}
+
+# Means of clk and aclk at each corner in ps, by the plan's measure, and
+# the gaps (aclk ahead of clk) that they predict for the routed and the
+# updated design
+proc aclk_gaps {} {
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ni {clk aclk}} continue
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend sums $clock $corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  set gaps {}
+  foreach corner {slow fast} {
+    set clk_values [dict get $sums clk $corner]
+    set aclk_values [dict get $sums aclk $corner]
+    set gap [expr {[tcl::mathop::+ {*}$clk_values] / [llength $clk_values]
+                   - [tcl::mathop::+ {*}$aclk_values] / [llength $aclk_values]}]
+    dict set gaps $corner estimate $gap
+    foreach stage {routed updated} {
+      dict set gaps $corner $stage [expr {$gap + [dict get $::aclk_shift $corner $stage]}]
+    }
+  }
+  return $gaps
+}
+
+proc predicted {gaps} {
+  set values {}
+  foreach corner {slow fast} {
+    foreach stage {routed updated} {
+      lappend values [dict get $gaps $corner $stage]
+    }
+  }
+  return $values
+}
+
+proc worst_gap {gaps} {
+  set worst 0.0
+  foreach value [predicted $gaps] {
+    set worst [expr {max($worst, abs($value))}]
+  }
+  return $worst
+}
+
+proc show_gaps {label gaps} {
+  puts [format "aclk balance: %s, aclk ahead of clk: estimate %.1f SS %.1f FF, predicted routed %.1f SS %.1f FF, updated %.1f SS %.1f FF, worst %.1f ps" \
+    $label [dict get $gaps slow estimate] [dict get $gaps fast estimate] \
+    [dict get $gaps slow routed] [dict get $gaps fast routed] \
+    [dict get $gaps slow updated] [dict get $gaps fast updated] [worst_gap $gaps]]
+}
+
 set aclk_net [get_nets aclk]
 set stage 0
+set gaps [aclk_gaps]
 while {$stage < 24} {
-  set gap [expr {$target - [mean_arrival aclk]}]
-  puts "aclk balance: stage $stage, aclk $gap ps ahead of clk"
-  if {$gap <= 0.0} break
+  show_gaps "stage $stage" $gaps
+  set values [predicted $gaps]
+  if {[tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values] <= 0.0} break
   insert_buffer -net $aclk_net -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay_$stage -net_name aclk_delay_net_$stage
   estimate_parasitics -placement
+  set gaps [aclk_gaps]
   incr stage
 }
 
@@ -340,13 +408,32 @@ while {1} {
   lappend chain $cell
   set net [[$cell findITerm Y] getNet]
 }
-set fine_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+set stage_cells [list [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0] \
+                      [lindex [get_lib_cells BUFx3_ASAP7_75t_L] 0]]
+set base_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 foreach cell [lrange $chain 0 end-1] {
-  if {$gap >= -3.5} break
-  replace_cell [lindex [get_cells [$cell getName]] 0] $fine_cell
-  estimate_parasitics -placement
-  set gap [expr {$target - [mean_arrival aclk]}]
-  puts "aclk balance: [$cell getName] to BUFx2, aclk $gap ps ahead of clk"
+  set sta_cell [lindex [get_cells [$cell getName]] 0]
+  set kept 0
+  foreach lib_cell $stage_cells {
+    replace_cell $sta_cell $lib_cell
+    estimate_parasitics -placement
+    set trial [aclk_gaps]
+    if {[worst_gap $trial] < [worst_gap $gaps]} {
+      set gaps $trial
+      show_gaps "[$cell getName] to [get_name $lib_cell]" $gaps
+      set kept 1
+      break
+    }
+  }
+  if {!$kept} {
+    replace_cell $sta_cell $base_cell
+    estimate_parasitics -placement
+  }
+}
+set gaps [aclk_gaps]
+show_gaps "chain of [llength $chain] stages" $gaps
+if {[worst_gap $gaps] > 10.0} {
+  error [format "aclk balance predicts %.1f ps against the plan's 10 ps" [worst_gap $gaps]]
 }
 
 # ----------------------------------------------------------------------------

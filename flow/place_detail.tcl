@@ -31,11 +31,11 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------
-# Both modes hold scan_en constant, so the resizer leaves its 10,950 pins
-# alone. Its own buffer tree, built with the case analysis lifted, left
-# leaves of 68 pins whose routed slew broke the limit at FF (run R13). The
-# tree is planned here instead, with leaves bounded in fanout and span, and
-# the resizer may not touch it later.
+# Both modes hold scan_en constant, so the resizer leaves its pins (11,220
+# in run R17) alone. Its own buffer tree, built with the case analysis
+# lifted, left leaves of 68 pins whose routed slew broke the limit at FF
+# (run R13). The tree is planned here instead, with leaves bounded in
+# fanout and span, and the resizer may not touch it later.
 source [file join [file dirname [info script]] fanout_tree.tcl]
 set block [ord::get_db_block]
 set scan_input [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]

@@ -81,13 +81,17 @@ lappend figures "edited, func" [timing_figures]
 # nets behind them are repaired with the case analysis lifted. The slew
 # repair sizes its buffers on placement estimates, and their routed nets
 # came out 16% slower (370 ps at FF on R12, against 320 ps), so it keeps a
-# margin of 25%. The setup and hold margins are the plan's (section 7.5),
-# and hold repair keeps the setup margin too, since its delay cells took 40
-# ps of setup at the tree without it (run R14).
+# margin of 25%. The hold margin is the plan's (section 7.5), and hold
+# repair keeps the plan's 30 ps setup margin, since its delay cells took 40
+# ps of setup at the tree without it (run R14). The setup repair works on
+# the extraction, but its new and changed nets on placement estimates:
+# R19's repair reached +31.1 ps, and routing its 352 changed nets left
+# +19.8 ps. It therefore aims 12 ps above the plan's margin.
 # The kit update ECO sets its own slew and hold margins
 # (REPAIR_SLEW_MARGIN, REPAIR_HOLD_MARGIN).
 set slew_margin  25
 set setup_margin 30
+set repair_setup_margin 42
 set hold_margin  10
 if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
   set slew_margin $::env(REPAIR_SLEW_MARGIN)
@@ -96,7 +100,7 @@ if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 lappend figures "repaired, func" [timing_figures]
 
@@ -115,7 +119,7 @@ read_sdc $::env(SCAN_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set_propagated_clock [all_clocks]
 lappend figures "routed, shift" [timing_figures]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 lappend figures "repaired, shift" [timing_figures]
 
