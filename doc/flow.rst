@@ -394,18 +394,38 @@ SRAM pins count among the clock sinks of the register spread (R17: 202.2 ps
 against 116.3 ps). In R19 the taps lead by 26.5 to 46.4 ps on the
 estimate. Routed at SS the descriptor SRAMs lead by 19.0 to 33.0 ps, but
 the link SRAMs lost 20 to 42 ps and three of them arrive 2.1 to 6.1 ps
-after the mean, for a reason not yet traced (R19 record, section 4). A ``BUFx12`` at the branch's driver instead, which drove the long
+after the mean (R19 record, section 4). The cause lies mostly in the
+measure. The taps are judged against the late arrival of the scan flops
+alone, 380.2 ps at SS on the placement estimate of R19's final database,
+while the plan's measure (every register, clock gates among them, midway
+between early and late) puts the mean at 354.8 ps there, so the link taps
+led by only 4.8 to 6.4 ps by that measure. Routing then made their branch
+(``delaynet_26_clk``) 7.1 ps slower at its driver and 8.8 to 11.2 ps slower
+at the SRAM pins, while the descriptor taps' branch (``delaynet_61_clk``)
+came out 11.4 ps faster (``scripts/sram_taps.tcl`` on R19's final database,
+runs/excerpts/r19_sram_taps.txt). The tap stage was not changed for R20:
+taps judged on the plan's measure would move the SRAM pins towards the
+earliest register (313 ps at SS) and widen the register spread, which
+passes by 7 ps, and no run has judged that yet. A ``BUFx12`` at the branch's driver instead, which drove the long
 wire to the pin, gave the SRAM pins 61 to 128 ps of slew at TT (R14). The
 clock wires are estimated on M5. The SDC is read again with
 ``::clock_tree_built`` set to 1. The builder balances each clock alone, so
 ``BUFx4`` stages of about 25 ps at the ``aclk`` root bring its mean
-register arrival up to that of ``clk`` and one stage past it, and the inner
-stages of that chain then become ``BUFx2``, about 7 ps faster each, until
-``aclk`` is within 3.5 ps of ``clk``. ``BUFx4`` stages alone stopped 7.8 ps
-short on R17, which read 11.7 ps once routed. With the ``BUFx2`` stages
-R19 ended 2.8 ps short on the estimate and read 8.3 ps at SS and 11.2 ps
-at FF once routed, because the balance is judged at SS alone and routing
-moved ``aclk`` 5.5 ps further ahead.
+register arrival up to that of ``clk``. The plan's measure (every register,
+midway between early and late) is taken at SS and FF, and each gap (``aclk``
+ahead of ``clk``) is turned into a prediction for the routed design and for
+the kit update by the moves that R19 and E19 measured from this stage:
++6.7 ps at SS and +5.1 ps at FF by routing, and +4.0 and +2.3 ps more by
+the kit update. ``BUFx4`` stages go in until the highest and lowest of the
+four predictions are balanced about zero, and each inner stage then becomes
+``BUFx2`` (about 7 ps faster at SS) or ``BUFx3`` where that lowers the worst
+prediction; the stage stops with an error if that stays over 10 ps. R20's
+stage ended with nine stages, three of them ``BUFx2``, at 7.8 ps behind at
+SS and 5.2 ps at FF on the estimate, predicting -1.1 and -0.1 ps routed and
++2.9 and +2.2 ps after the kit update. Before, ``BUFx4`` stages alone stopped
+7.8 ps short on R17 (11.7 ps once routed), and R19's swaps to ``BUFx2``,
+judged at SS alone on the flops' late arrival, ended 2.8 ps short and read
+8.3 ps at SS and 11.2 ps at FF once routed.
 The chains are then stitched again along the trees
 (section 5), and setup (40 ps margin) and then hold (10 ps margin, keeping
 the setup margin) are repaired at both corners. Without the setup margin in

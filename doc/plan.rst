@@ -224,7 +224,12 @@ Register spread, each clock    at most a tenth of the period   SS
 
 A third of the period leaves the cluster's tree room to balance its own
 registers to the block, and a tenth keeps the hold repair between leaf nets
-small. Registers at the ports are reported against the mean as well, and
+small. The balance is built on the placement estimate but measured on the
+routed design and after the kit update, and the ``aclk`` tree moves ahead of
+``clk`` between them: by 6.7 ps at SS and 5.1 ps at FF from the estimate to
+the routed design, and by 4.0 and 2.3 ps more under the kit update (R19 and
+E19). The tree stage therefore sets the ``aclk`` delay chain so that the
+worst of the four gaps that these moves predict is smallest. Registers at the ports are reported against the mean as well, and
 sign-off holds them to 5% of the period or 30 ps.
 
 5.2 Resets
@@ -349,12 +354,15 @@ Routed frozen design to the kit update RC   -32.3 ps    -3.5 ps     R13 to E13 (
 Placement estimate to routed slew           +16%        --          R12, ``scan_en`` leaves
 Routed slew to the kit update RC            +16%        --          R13 to E13, worst net
 Routed clock pin slew to the kit update RC  +12%        --          R13 to E13, at TT
+Routed repair to routing of its changes     -11.3 ps    -1.2 ps     R19, 352 nets routed again
 ==========================================  ==========  ==========  ===========================
 
 The flow therefore repairs setup with a margin of 40 ps after the clock tree
 and 35 ps after global routing, and with 30 ps on the routed extraction, so
 that the kit update's 32 ps leave the ECO close to zero before its own
-repair. Hold is repaired with 10 ps after the tree and after global routing
+repair. The routed repair sizes its new and changed nets on placement
+estimates, and routing them took 11.3 ps of its setup in R19, so its setup
+repair aims 12 ps higher (42 ps), while its hold repair keeps 30 ps of setup. Hold is repaired with 10 ps after the tree and after global routing
 and again on the routed extraction, which covers the kit update's 7.5 ps.
 Hold at the global route says little about the routed hold, because the
 routed clock wires move it by up to 34 ps, so the routed repair carries it.

@@ -334,14 +334,14 @@ proc aclk_gaps {} {
     if {$clock ni {clk aclk}} continue
     dict for {pin corners} $pins {
       dict for {corner time} $corners {
-        dict lappend sums $clock $corner [expr {$time * 1e12}]
+        dict lappend sums $clock,$corner [expr {$time * 1e12}]
       }
     }
   }
   set gaps {}
   foreach corner {slow fast} {
-    set clk_values [dict get $sums clk $corner]
-    set aclk_values [dict get $sums aclk $corner]
+    set clk_values [dict get $sums clk,$corner]
+    set aclk_values [dict get $sums aclk,$corner]
     set gap [expr {[tcl::mathop::+ {*}$clk_values] / [llength $clk_values]
                    - [tcl::mathop::+ {*}$aclk_values] / [llength $aclk_values]}]
     dict set gaps $corner estimate $gap
