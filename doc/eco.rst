@@ -82,8 +82,8 @@ without either.
    extraction is read again over them, so frozen nets keep their extracted
    values and only new or edited nets are estimated. The repair and the
    legalization with every kept cell locked are those of the frozen flow
-   (flow, section 8), with margins of 25% on slew, 30 ps on setup and 8 ps
-   on hold (``ECO_SLEW_MARGIN`` and ``ECO_HOLD_MARGIN`` in ``eco/eco.mk``),
+   (flow, section 8), with margins of 25% on slew, 42 ps on setup (30 ps
+   kept by the hold repair) and 8 ps on hold (``ECO_SLEW_MARGIN`` and ``ECO_HOLD_MARGIN`` in ``eco/eco.mk``),
    where the frozen flow repairs hold with 10 ps. Larger margins were tried
    (section 5). Only the nets whose pins, cells or places changed lose
    their wires, and the step writes ``5_4_repair.odb``.

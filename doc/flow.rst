@@ -482,8 +482,11 @@ leaf then read 88.5 ps at TT (run E15), and the grouping passed that pin
 
 The repair step reads the routed database with the extraction for both
 corners and the functional SDC, splits the listed leaf nets, and repairs
-slew and capacitance, setup with a 30 ps margin and hold with a 10 ps
-margin (plan, section 7.5). ``scan_en``, ``scan_mode`` and the chain inputs are held in both
+slew and capacitance, setup with a 42 ps margin and hold with a 10 ps
+margin that keeps 30 ps of setup (plan, section 7.5). The setup repair sees
+its new and changed nets on placement estimates, and in R19 it reached
++31.1 ps with a 30 ps margin, which routing the 352 changed nets brought
+to +19.8 ps; the 12 ps above the plan's margin stand for that loss. ``scan_en``, ``scan_mode`` and the chain inputs are held in both
 modes, so the slew repair runs with their case analysis lifted. It sizes
 its buffers on placement estimates, and on R12 the routed nets of those
 buffers came out about 16% slower (370 ps at FF against the Liberty's
