@@ -2,13 +2,8 @@
 # gate_lead.tcl : clock gates' early clock against their enable slack
 # ----------------------------------------------------------------------------
 # Run: STAGE_DB=... STAGE_SPEF=... openroad -exit scripts/gate_lead.tcl
-# The tree builder clocks each gate ahead of the registers by the depth of
-# its own gated tree, and the gate's enable check pays for that lead. For
-# every ICG, on the extraction at SS: its gated registers (through clock
-# buffers), the late arrival at its CLK pin, its lead on the mean late
-# arrival of the clk scan flops, and the setup slack at its ENA pin. Then
-# the gates with ENA slack under 60 ps, worst first, and a table of the
-# lead by gated register count.
+# The lead is that of the gate's CLK pin on the mean late arrival of the clk
+# scan flops at SS, with the gated registers counted through clock buffers.
 source flow/common.tcl
 read_db $::env(STAGE_DB)
 set_flow_settings

@@ -2,13 +2,9 @@
 # sram_taps.tcl : SRAM clock taps on the placement estimate and once routed
 # ----------------------------------------------------------------------------
 # Run: STAGE_DB=... STAGE_SPEF=... openroad -exit scripts/sram_taps.tcl
-# For each SRAM: the branch net that its tap buffer hangs on, the arrival at
-# SS (late, rising) at the branch driver, the tap buffer and the SRAM pin,
-# and the pin's lead on two means of the clk registers: the late arrival of
-# the scan flops alone, which the tree stage judges the taps on, and the
-# plan's measure (every register, midway between early and late), which
-# scripts/clock_report.tcl reports. First on the placement estimate, then on
-# the extraction.
+# The lead is given on two means of clk: the scan flops' late arrival,
+# which the tree stage judges the taps on, and the plan's measure of
+# scripts/clock_report.tcl (every register, midway between early and late).
 source flow/common.tcl
 read_db $::env(STAGE_DB)
 set_flow_settings
