@@ -77,6 +77,16 @@ E19   fe505e1  sign-off (ECO)       +11.2 ps   0 ps       +8.3 ps    0         0
                                                                                                   two repair passes: SIGNOFF PASS;
                                                                                                   own clock check fails (aclk 12.3 ps
                                                                                                   at SS, 13.5 ps at FF)
+R20a  04485c5  detailed route       --         --         --         0         --      --         stopped: its tree stage's aclk means
+                                                                                                  took one register each (a preview
+                                                                                                  read aclk 22.7 ps behind at SS)
+R20   36bfade  sign-off (clean)     +12.6 ps   0 ps       +9.4 ps    0         0       8,045 um2  make signoff on a clean checkout,
+                                                                                                  aclk balance on predicted routed
+                                                                                                  and updated gaps: SIGNOFF PASS;
+                                                                                                  own checks pass (aclk 6.7 ps behind
+                                                                                                  at SS, 1.6 ps ahead at FF); setup
+                                                                                                  margin missed
+E20_ROW
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew
@@ -93,7 +103,8 @@ R01 to R04 have records of their own in this folder, R05 to R07 share
 ``r12_repair_after_routing.rst``, E13 and E14 share ``eco13_kit_update.rst``,
 E15 and E16 share ``eco15_incremental_route.rst``, R14 to R16 share
 ``r14_planned_trees.rst``, R17 has ``r17_clean_signoff.rst`` and E17 ``e17_clean_eco.rst``, R19 has
-``r19_clean_signoff.rst`` and E19 ``e19_clean_eco.rst``. The figures of R14 and R16 are the flow's own after
+``r19_clean_signoff.rst`` and E19 ``e19_clean_eco.rst``, R20 and R20a share ``r20_clean_signoff.rst``,
+and E20 has ``e20_clean_eco.rst``. The figures of R14 and R16 are the flow's own after
 routing the repair's changes, and those of R15 are at global route. The DRC figures are the router's own counts:
 R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of
