@@ -117,7 +117,18 @@ Scan shift (16 chains, 1,382 cycles), the SLVT share (3.27%), the
 floorplan and the four-state run were run by ``make own-checks``, and the
 clock report too (``runs/excerpts/r20_own_checks.txt``).
 
-OWN_CHECKS_RESULT
+.. code-block:: text
+
+   slow  clk   registers   9880  insertion min  303.7 mean  354.6 max  414.1 ps  spread  110.5 ps
+   slow  aclk  registers     55  insertion min  350.8 mean  361.3 max  371.6 ps  spread   20.8 ps
+   slow  aclk mean against clk mean    6.7 ps
+   fast  aclk mean against clk mean    1.6 ps
+   CLOCK PASS: insertion, spread and balance within the plan's targets
+
+Every own check passes: scan shift (``SCAN SHIFT PASS``, 9,927 flops on 16
+chains), SLVT (3.27% against 28%), the floorplan (16 of 16) and the
+four-state run (119 cycles without an unknown control output). ``aclk`` is
+6.7 ps behind ``clk`` at SS and 1.6 ps ahead at FF.
 
 The register spread at SS is 110.5 ps against the plan's 116.3 ps. The
 SRAM taps are those of R19, and ``scripts/sram_taps.tcl`` reads them on

@@ -9,9 +9,9 @@ and interrupts, and an AXI4-Lite slave on a divided clock reaches thresholds,
 masks and status. The block is implemented flat on ASAP7 for 860.16 MHz at
 SS (0.63 V, 100 C) with 5% on-chip variation, in an L-shaped outline.
 
-![Routed design, run R19](runs/eqm_route.png)
+![Routed design, run R20](runs/eqm_route.png)
 
-The picture shows run R19 after detailed routing, M2 to M7: the L, the
+The picture shows run R20 after detailed routing, M2 to M7: the L, the
 descriptor SRAMs along the north edge of the west arm and the link SRAMs
 at the east end of the south arm, with the densest wiring over the queue
 table in the south arm.
@@ -47,31 +47,31 @@ The targets are listed against the measured results in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Enqueue rate, sustained workload | >= 0.9 per cycle | 1.000 | R19, bench `test=workload` |
-| Dequeue rate, sustained workload | >= 0.9 per cycle | 1.001 | R19, bench `test=workload` |
-| Doorbell latency, uncontended | <= 6 cycles | 5 | R19, bench `test=latency` |
-| First event latency, uncontended | <= 6 cycles | 5 | R19, bench `test=latency` |
-| Batch interval, one queue | <= 2 cycles per event | 2.000 | R19, bench `test=batch` |
-| Bench runs | all pass | 16 of 16 items | R19, sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 99.4% | R19, sign-off |
-| Mutants, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 90% (18 of 20) | R19, sign-off |
-| Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R19 |
-| Starting utilization over the L | 52% | 52.09% | R19, own floorplan check |
-| Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um (29,628 um2), notch corner (108.864, 68.040) | R19, sign-off goals |
-| Global route overflow | 0 | 0 | R19 |
-| Detailed route markers | 0 | 0 after ten passes | R19 |
-| Setup WNS, extracted, SS | >= 0 ps (plan: +30 ps) | +19.8 ps (`func`), +37.0 ps (`scan_shift`) | R19, sign-off |
-| Hold WNS, extracted | >= 0 ps (plan: +8 ps) | +8.9 ps (`func` and `scan_shift`, FF), +9.9 ps (`scan_shift`, SS) | R19, sign-off |
-| Clock pin slew at TT, worst pin | <= 60 ps (plan: 53 ps) | 50.5 ps | R19, sign-off |
-| Data slew, worst pin | <= 320 ps | 244.0 ps at SS | R19, sign-off |
-| Port register skew at SS (`clk`, `aclk`) | <= 58.1 ps, <= 116.3 ps | 39.3 ps, 8.7 ps | R19, sign-off |
-| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the ten M9 pins of each rail; estimate) | R19, sign-off |
-| Power, workload | none | 49.74 mW, 39.68 mW of it in the SRAMs (estimate) | R19, sign-off |
-| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 355.1 ps, 346.8 ps | R19, own clock report |
-| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 109.0 ps | R19, own clock report |
-| `aclk` mean against `clk` mean | within 10 ps at SS and FF (plan 5.1) | 8.3 ps at SS; FAIL: 11.2 ps at FF | R19, own clock report |
-| SLVT share | <= 28% of cells | 3.29% | R19, own check |
-| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R19, own check |
+| Enqueue rate, sustained workload | >= 0.9 per cycle | 1.000 | R20, bench `test=workload` |
+| Dequeue rate, sustained workload | >= 0.9 per cycle | 1.001 | R20, bench `test=workload` |
+| Doorbell latency, uncontended | <= 6 cycles | 5 | R20, bench `test=latency` |
+| First event latency, uncontended | <= 6 cycles | 5 | R20, bench `test=latency` |
+| Batch interval, one queue | <= 2 cycles per event | 2.000 | R20, bench `test=batch` |
+| Bench runs | all pass | 16 of 16 items | R20, sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.4% | R20, sign-off |
+| Mutants, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 90% (18 of 20) | R20, sign-off |
+| Cells, first synthesis | about 50,000 (at most 150,000) | 45,139 | R20 |
+| Starting utilization over the L | 52% | 52.09% | R20, own floorplan check |
+| Outline | 1.6:1, northeast quarter notched, at most 29,629 um2 | 217.728 x 136.080 um (29,628 um2), notch corner (108.864, 68.040) | R20, sign-off goals |
+| Global route overflow | 0 | 0 | R20 |
+| Detailed route markers | 0 | 0 after nine passes | R20 |
+| Setup WNS, extracted, SS | >= 0 ps (plan: +30 ps) | +12.6 ps (`func`), +35.2 ps (`scan_shift`) | R20, sign-off |
+| Hold WNS, extracted | >= 0 ps (plan: +8 ps) | +9.4 ps (`func` and `scan_shift`, FF), +21.7 ps (`scan_shift`, SS) | R20, sign-off |
+| Clock pin slew at TT, worst pin | <= 60 ps (plan: 53 ps) | 52.1 ps | R20, sign-off |
+| Data slew, worst pin | <= 320 ps | 252.6 ps at SS | R20, sign-off |
+| Port register skew at SS (`clk`, `aclk`) | <= 58.1 ps, <= 116.3 ps | 38.2 ps, 10.5 ps | R20, sign-off |
+| Static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (ideal supplies on the ten M9 pins of each rail; estimate) | R20, sign-off |
+| Power, workload | none | 49.74 mW, 39.68 mW of it in the SRAMs (estimate) | R20, sign-off |
+| Clock insertion at SS, mean (`clk`, `aclk`) | <= 387.5 ps (plan 5.1) | 354.6 ps, 361.3 ps | R20, own clock report |
+| Clock register spread at SS (`clk`) | <= 116.3 ps (plan 5.1) | 110.5 ps | R20, own clock report |
+| `aclk` mean against `clk` mean | within 10 ps at SS and FF (plan 5.1) | 6.7 ps behind at SS, 1.6 ps ahead at FF | R20, own clock report |
+| SLVT share | <= 28% of cells | 3.27% | R20, own check |
+| Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R20, own check |
 | DRC, LVS | clean | clean; DRC on three draws of 62 of 308 windows (default, `--seed 2`, `--seed 3`) | R19, sign-off |
 | Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.98% | E19, `scripts/check_eco.py` |
 | Kit update ECO: setup and hold WNS | >= 0 ps | +11.2 ps (`func`, SS), +8.3 ps (FF, both modes), +13.8 ps (`scan_shift`, SS) | E19, sign-off |
