@@ -420,9 +420,10 @@ the kit update. ``BUFx4`` stages go in until the highest and lowest of the
 four predictions are balanced about zero, and each inner stage then becomes
 ``BUFx2`` (about 7 ps faster at SS) or ``BUFx3`` where that lowers the worst
 prediction; the stage stops with an error if that stays over 10 ps. R20's
-stage ended with nine stages, three of them ``BUFx2``, at 7.8 ps behind at
-SS and 5.2 ps at FF on the estimate, predicting -1.1 and -0.1 ps routed and
-+2.9 and +2.2 ps after the kit update. Before, ``BUFx4`` stages alone stopped
+stage ended with eight stages, one of them ``BUFx2``, at 12.7 ps behind at
+SS and 3.3 ps at FF on the estimate, predicting 6.0 ps behind and 1.8 ps
+ahead routed, and 2.0 ps behind and 4.1 ps ahead after the kit update.
+Routed, R20 read 6.7 ps behind at SS and 1.6 ps ahead at FF. Before, ``BUFx4`` stages alone stopped
 7.8 ps short on R17 (11.7 ps once routed), and R19's swaps to ``BUFx2``,
 judged at SS alone on the flops' late arrival, ended 2.8 ps short and read
 8.3 ps at SS and 11.2 ps at FF once routed.
