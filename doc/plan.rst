@@ -355,6 +355,7 @@ Placement estimate to routed slew           +16%        --          R12, ``scan_
 Routed slew to the kit update RC            +16%        --          R13 to E13, worst net
 Routed clock pin slew to the kit update RC  +12%        --          R13 to E13, at TT
 Routed repair to routing of its changes     -11.3 ps    -1.2 ps     R19, 352 nets routed again
+                                            -29.8 ps    -0.6 ps     R20, 410 nets routed again
 ==========================================  ==========  ==========  ===========================
 
 The flow therefore repairs setup with a margin of 40 ps after the clock tree
@@ -362,7 +363,10 @@ and 35 ps after global routing, and with 30 ps on the routed extraction, so
 that the kit update's 32 ps leave the ECO close to zero before its own
 repair. The routed repair sizes its new and changed nets on placement
 estimates, and routing them took 11.3 ps of its setup in R19, so its setup
-repair aims 12 ps higher (42 ps), while its hold repair keeps 30 ps of setup. Hold is repaired with 10 ps after the tree and after global routing
+repair aims 12 ps higher (42 ps), while its hold repair keeps 30 ps of setup.
+In R20 that repair reached +42.4 ps and routing took 29.8 ps of it, on the
+enable paths of the queue table's head clock gates, so the margin after
+routing is still missed there. Hold is repaired with 10 ps after the tree and after global routing
 and again on the routed extraction, which covers the kit update's 7.5 ps.
 Hold at the global route says little about the routed hold, because the
 routed clock wires move it by up to 34 ps, so the routed repair carries it.
