@@ -355,7 +355,7 @@ Placement estimate to routed slew           +16%        --          R12, ``scan_
 Routed slew to the kit update RC            +16%        --          R13 to E13, worst net
 Routed clock pin slew to the kit update RC  +12%        --          R13 to E13, at TT
 Routed repair to routing of its changes     -11.3 ps    -1.2 ps     R19, 352 nets routed again
-                                            -29.8 ps    -0.6 ps     R20, 410 nets routed again
+Same, with the 42 ps aim                    -29.8 ps    -0.6 ps     R20, 410 nets routed again
 ==========================================  ==========  ==========  ===========================
 
 The flow therefore repairs setup with a margin of 40 ps after the clock tree
