@@ -197,7 +197,24 @@ leaf buffer, with the gate hung on a later tap, would take about one level
 6. Release bars, DRC draws and views
 ====================================
 
-RELEASE_RESULT
+``signoff run signoff/eqm.toml --release`` on R20's build folder passed
+(``SIGNOFF PASS eqm: 29 passed``, ``runs/excerpts/r20_release.txt``), with
+the record check comparing the figures that R20 wrote to
+``runs/signoff.csv`` (23 items).
+
+The DRC deck samples 62 of the die's 308 windows a run. Besides the
+default draw of the run, ``--seed 2`` and ``--seed 3`` were drawn, each
+with its own ``--out``, and ``scripts/drc_windows.py`` lists the windows
+and markers of each draw (``runs/excerpts/r20_drc_draws.txt``). The
+results are listed in the following table.
+
+=======  ===========  ==============  ==============
+Draw     Windows      Judged markers  Stock markers
+=======  ===========  ==============  ==============
+Default  62           0               44,951
+Seed 2   62           0               46,803
+Seed 3   62           0               46,417
+=======  ===========  ==============  ==============
 
 R20's views, written by the run, were copied and read back in fresh
 sessions (``make views-read``, ``runs/excerpts/r20_views_read.txt``). The
