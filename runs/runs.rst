@@ -86,7 +86,10 @@ R20   36bfade  sign-off (clean)     +12.6 ps   0 ps       +9.4 ps    0         0
                                                                                                   own checks pass (aclk 6.7 ps behind
                                                                                                   at SS, 1.6 ps ahead at FF); setup
                                                                                                   margin missed
-E20_ROW
+E20   36bfade  sign-off (ECO)       +6.6 ps    0 ps       +8.3 ps    0         0       8,090 um2  kit update on R20 in the same run,
+                                                                                                  two repair passes: SIGNOFF PASS;
+                                                                                                  aclk balance passes, clk register
+                                                                                                  spread 117.6 ps at SS fails
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew

@@ -18,30 +18,37 @@ table in the south arm.
 
 ## Status
 
-Release 1.0 is commit `c9fc6f3` (tag `release-1.0`), and CI passed in a
-clean clone at it. The commits after it change this README only. Its
-figures come from run R19, `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `fe505e1` with
-`build/` empty (`runs/r19_clean_signoff.rst`), and from E19, the kit update
-ECO in the same run (`runs/e19_clean_eco.rst`). The flow of that commit is
-that of `81163cb`, since the commits between change documents only. The
-RTL is frozen at commit `8691377`, with the outline fixed in
-`flow/floorplan.tcl`.
+The figures come from run R20, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit `36bfade` with `build/` empty
+(`runs/r20_clean_signoff.rst`), and from E20, the kit update ECO in the
+same run (`runs/e20_clean_eco.rst`). The commits after `36bfade` change
+documents, records and the analysis scripts `scripts/sram_taps.tcl` and
+`scripts/gate_lead.tcl` only, so they rebuild the same databases. The RTL is
+frozen at commit `8691377`, with the outline fixed in `flow/floorplan.tcl`.
+CI passed in a clean clone at commit `c599c9c` (17.5 min). The last named
+release, release 1.0, is commit `c9fc6f3` (tag `release-1.0`), built on
+R19 and E19, which were not signed off. No release has been named on R20
+and E20 yet, because the ECO level's release bars and extra DRC draws have
+not been run.
 
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
-| Frozen design (`signoff/eqm.toml`), R19 | `SIGNOFF PASS eqm: 28 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 11.2 ps ahead of `clk` at FF, against the plan's 10 ps) | **no** |
-| Kit update ECO (`signoff/eqm_eco.toml`), E19 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`aclk` 12.3 ps ahead at SS, 13.5 ps at FF) | **no** |
+| Frozen design (`signoff/eqm.toml`), R20 | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
+| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release` not yet run | scan shift, SLVT share, floorplan, four-state not yet read; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
 
-Neither level is **signed off**, because the project's own clock report
-fails on both (`signoff/pending`). The sign-off command's release bars
-pass at both levels, with the recorded figures compared
-(`runs/excerpts/r19_release.txt`, `runs/excerpts/e19_release.txt`), since
-the pending rows name the project's own check and not one of the
-command's. The release therefore rests on the best routed databases,
-which are not signed off, while the open class (the `aclk` balance) has
-had two attempts (R17, R19). The figures are in `runs/signoff.csv`. Each figure names its run, and
-`runs/runs.rst` gives the commit of each run.
+The frozen design R20 is **signed off**: the sign-off command passes with
+the lock compared, its release bars pass with the recorded figures compared
+(`runs/excerpts/r20_release.txt`), the DRC passes on three draws, and every
+own check passes, the `aclk` balance among them (third attempt, after R17
+and R19). The kit update ECO E20 is **not signed off**, because the own
+clock report fails on the `clk` register spread at SS by 1.3 ps
+(`signoff/pending`). The kit update's wire capacitance widened the spread
+from R20's 110.5 ps to 117.6 ps, where R19's grew from 109.0 to 114.7 ps in
+E19. The ECO repairs timing and does not rebuild the tree, so the room has
+to come from the frozen tree. The ECO's release bars, its further DRC draws
+and the read-back of its views have not been run on E20 yet, and the
+integration notes still give E19's figures for the ECO level. The figures are in `runs/signoff.csv`. Each figure names its
+run, and `runs/runs.rst` gives the commit of each run.
 
 The targets are listed against the measured results in the following table.
 
@@ -72,15 +79,16 @@ The targets are listed against the measured results in the following table.
 | `aclk` mean against `clk` mean | within 10 ps at SS and FF (plan 5.1) | 6.7 ps behind at SS, 1.6 ps ahead at FF | R20, own clock report |
 | SLVT share | <= 28% of cells | 3.27% | R20, own check |
 | Scan shift, 16 chains, final netlist | every chain returns its pattern | pass | R20, own check |
-| DRC, LVS | clean | clean; DRC on three draws of 62 of 308 windows (default, `--seed 2`, `--seed 3`) | R19, sign-off |
-| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.98% | E19, `scripts/check_eco.py` |
-| Kit update ECO: setup and hold WNS | >= 0 ps | +11.2 ps (`func`, SS), +8.3 ps (FF, both modes), +13.8 ps (`scan_shift`, SS) | E19, sign-off |
-| Kit update ECO: untouched endpoints against R19 under the scaled RC | within a few ps | worst setup +34.0 against +34.7 ps, hold at FF +8.4 against +9.5 ps; near-critical moves -1.9 to +101.1 ps (setup), -6.8 to +7.0 ps (hold, FF) | E19, `scripts/untouched_paths.tcl` |
-| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 56.1 ps | E19, sign-off |
-| Kit update ECO: data slew, worst pin | <= 320 ps | 249.3 ps at SS | E19, sign-off |
-| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E19, sign-off |
-| Kit update ECO: `aclk` mean against `clk` mean | within 10 ps at SS and FF | FAIL: 12.3 ps at SS, 13.5 ps at FF | E19, own clock report |
-| Kit update ECO: DRC | clean | clean on three draws (default, `--seed 2`, `--seed 3`) | E19, sign-off |
+| DRC, LVS | clean | clean; DRC on three draws of 62 of 308 windows (default, `--seed 2`, `--seed 3`) | R20, sign-off |
+| Kit update ECO: banned cells, macros and pins, kept cells in place | none left, none moved, >= 95% | 591 cells replaced, none moved, 99.96% | E20, `scripts/check_eco.py` |
+| Kit update ECO: setup and hold WNS | >= 0 ps | +6.6 ps (`func`, SS), +8.3 ps (FF, both modes), +16.2 ps (`scan_shift`, SS) | E20, sign-off |
+| Kit update ECO: untouched endpoints against R20 under the scaled RC | within a few ps | worst setup +42.9 against +43.1 ps, hold at FF +8.3 against +9.4 ps, hold at SS +16.2 against +24.4 ps; near-critical moves -2.0 to +1.2 ps (setup), -6.4 to +5.5 ps (hold, FF) | E20, `scripts/untouched_paths.tcl` |
+| Kit update ECO: clock pin slew at TT, worst pin | <= 60 ps | 55.8 ps | E20, sign-off |
+| Kit update ECO: data slew, worst pin | <= 320 ps | 257.2 ps at FF | E20, sign-off |
+| Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E20, sign-off |
+| Kit update ECO: `aclk` mean against `clk` mean | within 10 ps at SS and FF | 1.8 ps behind at SS, 4.4 ps ahead at FF | E20, own clock report |
+| Kit update ECO: clock register spread at SS (`clk`) | <= 116.3 ps | FAIL: 117.6 ps | E20, own clock report |
+| Kit update ECO: DRC | clean | clean on the run's default draw; `--seed 2` and `--seed 3` not yet drawn on E20 | E20, sign-off |
 
 ## Build and test
 
@@ -121,41 +129,47 @@ Other targets are listed in the following table.
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testbench.rst`, `doc/model.rst`, `doc/scan.rst`, `doc/flow.rst`
 - `doc/eco.rst`: the kit update ECO
-- `doc/integration.rst`: integration notes for the level above, with the figures of R19 and E19
+- `doc/integration.rst`: integration notes for the level above, with the figures of R20 for the frozen design and, for the ECO level, still those of E19
 - `runs/`: run table and records
 
 ## Open items
 
-- The own clock report fails on the `aclk` balance (`signoff/pending`):
-  `aclk` is 11.2 ps ahead of `clk` at FF in R19 (8.3 ps at SS), and
-  12.3 ps at SS and 13.5 ps at FF in E19, against 10 ps. The kit update
-  slowed the `clk` tree 4 ps more than the `aclk` tree at SS.
-  The tree stage balances the two means on the placement estimate at SS
-  alone, routing moved `aclk` a further 5.5 ps ahead, and the gap is
-  2.9 ps wider at FF than at SS (R19 record, section 3). The balance must
-  aim between the corners with the routed shift allowed for. Two
-  attempts (R17, R19) have missed it; the register spread (109.0 ps) and
-  the SRAM taps' spread now pass.
-- The plan's setup margin after routing (section 7.5) is missed: +19.8 ps
-  against +30 ps in R19 (R17: +29.9 ps). The routed repair reached
-  +31.1 ps, and routing its 352 changed nets took 11.3 ps of it. The worst
-  paths end on clock gate enables, whose clock arrives about 150 ps ahead
-  of the launching registers (R19 record, section 5). The flow carries
-  that by margin; the gates' lead is not reduced. The hold margin (+8 ps)
-  is met (+8.9 ps).
-- The link SRAMs of banks 0 to 2 are clocked 2.1 to 6.1 ps after the mean
-  register arrival at SS, where the plan puts every SRAM clock ahead of
-  the registers that drive it. The tree stage's estimate put them 26.5 to
-  40.2 ps ahead (R19 record, section 4).
-- The detailed router stopped on the same untouched pin without access
-  point (`DRT-1231`, `u_dequeue.g_consumer[7].second_meta[20]`, pin SE) in
-  E17 and E19, each time on its first round; the second round cleared it,
-  and its cause is not known.
-- Near-critical endpoints that the ECO left alone still move by up to 7 ps
-  of hold at FF through the coupling of rerouted neighbours (E19).
+- The plan's setup margin after routing (section 7.5) is missed: +12.6 ps
+  against +30 ps in R20 (R19: +19.8 ps). The routed repair now aims at
+  42 ps and reached +42.4 ps, and routing its 410 nets took 29.8 ps of it.
+  The worst paths run from `enq_queue[0]` to the queue table's head clock
+  gate enables, through a select tree that the repairs built differently
+  from R19's. A clock gate of ten registers is clocked about 128 ps ahead
+  of them, because the tree builder gives its gated net a root buffer and
+  a leaf level of its own (`scripts/gate_lead.tcl`,
+  `runs/excerpts/r20_gate_lead.txt`). The flow carries that lead by margin
+  and has not tried to reduce it. The hold margin (+8 ps) is met (+9.4 ps).
+- The link SRAMs of banks 1 and 2 are clocked 0.2 and 3.5 ps after the mean
+  register arrival at SS, where the plan puts every SRAM clock ahead of the
+  registers that drive it. The tap stage judges the taps on the scan flops'
+  late arrival, about 25 ps above the plan's measure, so those taps lead by
+  only 4.8 to 6.4 ps on the estimate (R20 record, section 4). The tap stage was
+  left as it was, because taps judged on the plan's measure would widen
+  the register spread, which passes by 5.8 ps.
+- The detailed router stops on pins without access point (`DRT-1231`) and
+  the bounded loop clears them: the same untouched pin of the ECO
+  (`u_dequeue.g_consumer[7].second_meta[20]`, pin SE) in E17, E19 and E20,
+  and two pins in R20's routing of its repair (`queue_count[527]`, SI, and
+  `u_notify.watermark_threshold[490]`, D). Their cause is not known.
+- Near-critical endpoints that the ECO left alone still move by up to 8 ps
+  of hold through the coupling of rerouted neighbours, and the worst
+  untouched hold endpoint at SS read 8.2 ps less than in R20 (E20 record,
+  section 3). Both of E20's routing passes lost most of the repair's setup
+  (+41.1 to -25.5 ps, then +42.6 to +6.6 ps).
+- The sign-off mutants check passes its bars (29 of 30 and 18 of 20), but
+  three mutants survive without a better test: 19 (a constant bit of
+  consumer 0's head metadata reset, `rtl/eqm_dequeue.sv` line 345), 101
+  (bank 0's arbiter reset stuck at 0 in consumer 2's load gate enable, line
+  216) and 104 (`push_slot == 2` stuck at 1 in bank 3's cache slot gate
+  enable, `rtl/eqm_free_list.sv` line 120).
 - The Liberty gives each output one clock-to-output value, so hold at the
   level above on paths from the block's outputs is optimistic by up to
-  16.4 ps at FF (R19, `runs/excerpts/r19_views_read.txt`), and only the
+  16.1 ps at FF (R20, `runs/excerpts/r20_views_read.txt`), and only the
   `func` mode has a Liberty. Views are not committed; `make views` and
   `make eco-views` rebuild them.
 - The port driver (BUFx4, 5 fF), the `scan_out` budget in function and the
