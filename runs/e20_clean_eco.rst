@@ -114,9 +114,9 @@ through the coupling of rerouted neighbours, as in E17 and E19. In
 4. Own checks
 =============
 
-The own clock report was run by hand on E20's final database and
-extraction while ``make own-checks`` for the ECO was still running (the
-same script, ``scripts/clock_report.tcl``):
+Scan shift (16 chains), the SLVT share (3.51%), the floorplan (16 of 16)
+and the four-state run pass. The clock report fails on the ``clk``
+register spread at SS (``runs/excerpts/e20_own_checks.txt``):
 
 .. code-block:: text
 
@@ -131,9 +131,8 @@ The ``aclk`` balance now passes at both corners under the kit update
 The kit update's wire capacitance moved the latest register from 414.1 to
 429.0 ps and the earliest from 303.7 to 311.4 ps, so R20's 110.5 ps grew
 by 7.1 ps (E19: 109.0 to 114.7 ps). The ECO repairs timing and does not
-rebuild the tree, so the room must be left in the frozen tree. The
-scan shift, SLVT, floorplan and four-state results of the ECO's own checks
-were not in when this record was written.
+rebuild the tree, so the room must be left in the frozen tree. ``make signoff`` therefore ended with an error, after both sign-off runs
+had passed.
 
 5. Release bars, DRC draws and views
 ====================================

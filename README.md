@@ -34,7 +34,7 @@ not been run.
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
 | Frozen design (`signoff/eqm.toml`), R20 | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
-| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release` not yet run | scan shift, SLVT share, floorplan, four-state not yet read; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
+| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release` not yet run | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
 
 The frozen design R20 is **signed off**: the sign-off command passes with
 the lock compared, its release bars pass with the recorded figures compared
