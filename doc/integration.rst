@@ -16,16 +16,16 @@ SDC of each mode. The block is an L whose northeast quarter is left to the
 cluster's interrupt controller and register fabric. The SoC places two
 copies, one for each cluster of eight DSP cores.
 
-The figures in this document come from two runs. R20, the frozen design,
-is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
-36bfade. E19 is the kit update ECO of the run on commit fe505e1, made on
-that run's frozen design, R19 (section 8). R20 passed the sign-off command
-and all of the project's own checks, so the frozen design is signed off.
-E19 passed the sign-off command, but the project's own clock report failed
-on the balance of ``aclk`` against ``clk``, so the block is not signed off
-(section 9). Each figure stands in a table row, or a sentence, that names
-its run. ``make handoff-figures`` prints every figure of this document
-from the build folder of a run (section 7.1). A figure marked (est.) rests
+The figures in this document come from the two levels of one run. R20,
+the frozen design, is ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of commit 36bfade. E20 is the kit update ECO of the same run, made
+on R20 (section 8). R20 passed the sign-off command and all of the
+project's own checks, so the frozen design is signed off. E20 passed the
+sign-off command, but the project's own clock report failed on the register
+spread of ``clk`` at SS, so the ECO level is not signed off (section 9).
+Each figure stands in a table row, or a sentence, that names its run.
+``make handoff-figures`` prints every figure of this document from the
+build folder of a run (section 7.1). A figure marked (est.) rests
 on the typical-only fakeram views or on the abstract SRAM power, and is an
 estimate.
 
@@ -34,15 +34,15 @@ The outline and size are listed in the following table.
 =============================  ===============================  ==========
 Quantity                       Value                            Run
 =============================  ===============================  ==========
-Bounding box                   217.728 x 136.080 um             R20, E19
-Notch corner                   (108.864, 68.040) um             R20, E19
-Macros                         4 ``fakeram_256x64``,            R20, E19
+Bounding box                   217.728 x 136.080 um             R20, E20
+Notch corner                   (108.864, 68.040) um             R20, E20
+Macros                         4 ``fakeram_256x64``,            R20, E20
                                4 ``fakeram7_256x32``,
                                4,213.4 um2
 Standard cell area             8,044.7 um2                      R20
-                               8,094.5 um2                      E19
+                               8,090.5 um2                      E20
 Placed standard cells          53,103                           R20
-                               53,850                           E19
+                               53,821                           E20
 =============================  ===============================  ==========
 
 2. Ports
@@ -59,22 +59,22 @@ track, its long side across the edge. The north edge carries no pin.
 ==============  ===============================================  =====  =====  ===================  ========
 Edge            Interface, in order                              Pins   Layer  Span along the edge  Run
 ==============  ===============================================  =====  =====  ===================  ========
-West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R20,E19
+West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R20,E20
                 north, each with valid, ready, queue and
                 descriptor
-South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R20,E19
-Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R20,E19
+South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R20,E20
+Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R20,E20
 facing          and R channels, north from the inner corner
-Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R20,E19
+Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R20,E20
 facing          ``doorbell_*`` core by core, east from the                     126.636
                 inner corner
-East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R20,E19
+East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R20,E20
 south arm       and ``scan_out`` chain by chain
 ==============  ===============================================  =====  =====  ===================  ========
 
 Spans are in um from the die origin at the southwest corner. The
 west-facing notch edge lies at x = 108.864 um and the south-facing one at y
-= 68.040 um. On R20 and E19 ``clk`` sits at (110.892, 67.944) um and
+= 68.040 um. On R20 and E20 ``clk`` sits at (110.892, 67.944) um and
 ``aclk`` at (108.768, 70.092) um, both about 2 um from the inner corner.
 The kit update ECO moves no pin, which its sign-off checks against the
 frozen layout. The supply pins are given in section 5.1.
@@ -83,7 +83,7 @@ frozen layout. The supply pins are given in section 5.1.
 -----------
 
 The port budgets are listed in the following table, as the hand-off SDC
-of R20 and E19 sets them. The external delays count from the mean clock
+of R20 and E20 sets them. The external delays count from the mean clock
 arrival at the block's registers (section 3.2), with 35 ps of setup and
 8 ps of hold uncertainty and 5% on-chip variation. The time left inside is
 that at SS in the functional mode.
@@ -173,9 +173,9 @@ Run    Corner  ``clk``   ``aclk``   aclk - clk
 R20    SS      354.6 ps  361.3 ps   +6.6 ps
 R20    TT      261.6 ps  263.9 ps   +2.3 ps
 R20    FF      208.3 ps  206.7 ps   -1.6 ps
-E19    SS      364.9 ps  352.6 ps   -12.3 ps
-E19    TT      268.9 ps  256.6 ps   -12.3 ps
-E19    FF      213.8 ps  200.3 ps   -13.5 ps
+E20    SS      364.5 ps  366.3 ps   +1.8 ps
+E20    TT      268.5 ps  267.3 ps   -1.2 ps
+E20    FF      213.5 ps  209.2 ps   -4.4 ps
 =====  ======  ========  =========  ===========
 
 The port budgets count from these means. The cluster's registers at the
@@ -207,29 +207,27 @@ Run    Corner  Setup,      Hold,      Setup,      Hold,
 R20    SS      510.4 ps    61.9 ps    87.4 ps     109.7 ps
 R20    TT      690.2 ps    40.6 ps    386.4 ps    72.9 ps
 R20    FF      789.1 ps    26.3 ps    558.7 ps    47.3 ps
-E19    SS      473.1 ps    25.0 ps    91.5 ps     95.6 ps
-E19    TT      659.0 ps    15.4 ps    389.2 ps    61.8 ps
-E19    FF      761.7 ps    8.8 ps     559.2 ps    37.9 ps
+E20    SS      489.3 ps    67.8 ps    53.8 ps     108.5 ps
+E20    TT      675.3 ps    43.5 ps    361.6 ps    72.1 ps
+E20    FF      778.2 ps    28.0 ps    540.2 ps    46.8 ps
 =====  ======  ==========  =========  ==========  =========
 
 ``aclk`` may therefore arrive at most 26.3 ps after ``clk`` and at most
-47.3 ps before it on R20 (8.8 and 37.9 ps on E19), both bounds set by hold
-at FF. The binding paths run from the register file's read data to
-``s_axi_rdata`` (``response_data[2]`` to ``s_axi_rdata[2]`` on R20, and
-bit 10 on E19) and from the AXI request registers to the register file
+47.3 ps before it on R20 (28.0 and 46.8 ps on E20), both bounds set by
+hold at FF. On both levels the binding paths run from the register file's
+read data to ``s_axi_rdata`` (``response_data[2]`` to ``s_axi_rdata[2]``)
+and from the AXI request registers to the register file
 (``request_data[9]`` to ``irq_enable_watermark[1]``). The slacks include
 the sign-off uncertainty and derates, and were measured with
-``scripts/clock_pin_skew.tcl`` on the views of R20 and E19.
+``scripts/clock_pin_skew.tcl`` on the views of R20 and E20.
 
 On R20 the ``aclk`` tree reaches its registers 6.6 ps later than the
 ``clk`` tree at SS and 1.6 ps sooner at FF (section 3.2). A cluster that
 balanced each pin to its own insertion delay would deliver ``aclk`` 1.6 ps
-after ``clk`` at FF, within the bound of 26.3 ps. On E19 the ``aclk`` tree
-reaches its registers 12.3 to 13.5 ps sooner than the ``clk`` tree, and
-such a cluster would deliver ``aclk`` 13.5 ps after ``clk`` at FF. That is
-beyond the bound of 8.8 ps, and hold from the register file to the AXI
-front end would fail. The cluster must deliver both pins with the same
-latency instead.
+after ``clk`` at FF, within the bound of 26.3 ps. On E20 the ``aclk`` tree
+reaches its registers 1.8 ps later than the ``clk`` tree at SS and 4.4 ps
+sooner at FF. Such a cluster would deliver ``aclk`` 4.4 ps after ``clk`` at
+FF, within the bound of 28.0 ps.
 
 4. Resets
 =========
@@ -286,13 +284,13 @@ following table.
 =====  =====  ======  ========  ========  ==============================  ========
 Net    Layer  Straps  Width     Pitch     Strap centres                   Run
 =====  =====  ======  ========  ========  ==============================  ========
-VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R20, E19
-VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R20, E19
-VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R20, E19
-VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R20, E19
+VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R20, E20
+VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R20, E20
+VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R20, E20
+VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R20, E20
 =====  =====  ======  ========  ========  ==============================  ========
 
-On R20 and E19 five M9 straps of each net lie over the west arm
+On R20 and E20 five M9 straps of each net lie over the west arm
 (133.938 um long) and five over the south arm (65.969 um long). The M8
 straps are 205.744 um long below the notch and 97.744 um long beside it.
 Both layers carry the supply
@@ -312,12 +310,12 @@ Run    Rail   Worst drop              Where
 =====  =====  ======================  ==================================================
 R20    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
 R20    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
-E19    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-E19    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+E20    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+E20    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
 =====  =====  ======================  ==================================================
 
 The limit of 3% per rail is shared between the block and the cluster,
-because their drops add. On R20 and E19 the block leaves 1.37% (9.6 mV)
+because their drops add. On R20 and E20 the block leaves 1.37% (9.6 mV)
 on VDD and 0.93% (6.5 mV) on VSS for the cluster's grid up to the M9
 straps (est.).
 That holds only if the cluster feeds every strap. A grid that reaches fewer
@@ -329,7 +327,7 @@ not analysed.
 
 Sign-off takes the power of the final netlist, with its extracted
 parasitics, on the testbench's sustained workload (``test=workload``,
-6,484.6 ns on R20 and E19) in the functional mode at TT, with ``clk`` at
+6,484.6 ns on R20 and E20) in the functional mode at TT, with ``clk`` at
 the signed-off period. The activity comes from a simulation without cell
 delays, so glitch power is not counted. The power is listed in the
 following table.
@@ -338,7 +336,7 @@ following table.
 Run    Total             Clock tree  Registers  Logic    SRAMs
 =====  ================  ==========  =========  =======  ================
 R20    49.74 mW (est.)   3.51 mW     2.14 mW    4.41 mW  39.68 mW (est.)
-E19    50.08 mW (est.)   3.61 mW     2.15 mW    4.63 mW  39.69 mW (est.)
+E20    50.09 mW (est.)   3.61 mW     2.15 mW    4.64 mW  39.69 mW (est.)
 =====  ================  ==========  =========  =======  ================
 
 For each SRAM, sign-off adds the specification's figure for analysis to
@@ -350,11 +348,11 @@ Run    Macro                Count   Liberty          Added     Each
 =====  ===================  ======  ===============  ========  ==============
 R20    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
 R20    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
-E19    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
-E19    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
+E20    ``fakeram_256x64``   4       2.47 mW (est.)   3.0 mW    5.47 mW (est.)
+E20    ``fakeram7_256x32``  4       2.46 mW (est.)   2.0 mW    4.46 mW (est.)
 =====  ===================  ======  ===============  ========  ==============
 
-The SRAMs take 80% of the total on R20 and 79% on E19, so the total and the
+The SRAMs take 80% of the total on R20 and 79% on E20, so the total and the
 static drop are estimates as well. Whether the added figure already covers
 what the Liberty gives was not checked, so the SRAM power may be counted
 high.
@@ -367,14 +365,14 @@ Every flop is an ``SDFH`` scan flop, stitched into 16 chains from
 so no chain changes clock and no lockup latch is needed. The ``SDFH`` cell
 has only an inverted output, so each flop inverts the data, and a chain of
 odd parity returns its pattern inverted. The chains of the final netlists
-of R20 and E19, which are the same, are listed in the following table.
+of R20 and E20, which are the same, are listed in the following table.
 
 ====================  =======  =======  ======  ========
 Chains                Clock    Flops    Parity  Run
 ====================  =======  =======  ======  ========
-0 to 6, 8 to 13       clk      658      0       R20, E19
-7, 14                 clk      659      1       R20, E19
-15                    aclk     55       1       R20, E19
+0 to 6, 8 to 13       clk      658      0       R20, E20
+7, 14                 clk      659      1       R20, E20
+15                    aclk     55       1       R20, E20
 ====================  =======  =======  ======  ========
 
 The inputs take the values of the following table in the scan_shift mode.
@@ -390,11 +388,11 @@ Port                    Shift
 ``scan_in[15:0]``       Chain data, 2.5 ns budget (section 2.2)
 ======================  ==================================================
 
-A load takes 659 cycles on R20 and E19, 6.59 us at 100 MHz. In function
+A load takes 659 cycles on R20 and E20, 6.59 us at 100 MHz. In function
 ``scan_mode`` and ``scan_en`` must be held at 0, ``scan_in`` is ignored and
 ``scan_out`` is unobserved. ``scripts/scan_shift.sh`` traces the chains
 from the final netlist and simulates a shift of 1,382 cycles through every
-one of them. It passed on R20 and on E19 (9,927 flops). Shift timing is
+one of them. It passed on R20 and on E20 (9,927 flops). Shift timing is
 judged by sign-off in the scan_shift mode, as listed in the following
 table.
 
@@ -402,7 +400,7 @@ table.
 Run    Setup, SS   Hold, SS   Hold, FF
 =====  ==========  =========  ==============
 R20    +35.2 ps    +21.7 ps   +9.4 ps (est.)
-E19    +39.0 ps    +13.8 ps   +8.3 ps
+E20    +28.9 ps    +16.2 ps   +8.3 ps
 =====  ==========  =========  ==============
 
 The hold figure of R20 at FF is set by a path into bank 0's link SRAM, so
@@ -440,10 +438,9 @@ in ``BUILD_FOLDER`` and the names of its two levels in ``RUN`` and
 level at each corner (section 3.3), and writes the ECO's views under
 ``build/handoff`` when the run kept none.
 
-The views of R20 took 12.9 min of tool time in its run. The run of E19
-kept no views of the ECO, so ``make handoff-figures`` wrote them from
-E19's final database after that run, in 9.5 min of tool time with four
-threads a session.
+The views of R20 took 12.9 min of tool time in its run. The run keeps no
+views of the ECO, so ``make eco-views`` wrote those of E20 from its final
+database into a folder outside the run, in 15.2 min of tool time.
 
 7.2 Files
 ---------
@@ -477,7 +474,7 @@ File                               Content
 
 Sign-off extracts SS, TT and FF with one set of rules, the kit's for the
 frozen design and the derived rules for the ECO, so one SPEF serves all
-three corners. The SPEF of R20 and that of E19 equal sign-off's own
+three corners. The SPEF of R20 and that of E20 equal sign-off's own
 extractions.
 
 7.3 Constraints
@@ -531,13 +528,13 @@ which also serves hold. Hold at the level above on paths from the block's
 outputs is therefore optimistic by the gap to the earliest arrival, unless
 it is timed flat with ``eqm.v`` and ``eqm.spef``. The read-back measures
 that gap (section 7.5). Over every output it is largest at
-``s_axi_awready``, 16.1 ps at FF and 32.1 ps at SS on R20, and 16.3 and
-32.8 ps on E19.
+``s_axi_awready``, 16.1 ps at FF and 32.1 ps at SS on R20, and 16.2 and
+32.3 ps on E20.
 
 The insertion delays of the model are the earliest and latest arrivals at
 the clock pins of the block's registers and SRAMs, for a rising edge and
 without derates. They are listed in the following table in ps. On R20
-and E19 every SRAM clock pin arrives later than the earliest ``clk``
+and E20 every SRAM clock pin arrives later than the earliest ``clk``
 register (at SS on R20, 322.3 ps or later against 303.7 ps in the
 project's clock report), so no figure of the table rests on the
 typical-only fakeram views. The mean from which the budgets count, with
@@ -549,9 +546,9 @@ Run    Corner  clk min  clk max  aclk min  aclk max
 R20    SS      282.5    404.7    340.5     371.9
 R20    TT      208.9    305.3    249.0     270.5
 R20    FF      167.4    248.9    195.9     211.3
-E19    SS      290.1    415.6    332.6     363.4
-E19    TT      214.9    308.1    242.4     263.3
-E19    FF      171.6    255.5    189.9     205.0
+E20    SS      289.7    418.4    344.9     377.8
+E20    TT      214.8    315.7    252.1     274.3
+E20    FF      171.6    257.4    198.1     214.1
 =====  ======  =======  =======  ========  ========
 
 Every port is registered at a flop, so no arc of the model passes through
@@ -567,18 +564,18 @@ obstructions, links, and reads the arcs of 14 ports.
 ``scripts/read_views_flat.tcl`` times ``eqm.v`` with ``eqm.spef`` and each
 mode's SDC in sta at the same corner. It computes the same arcs flat and
 the worst slack with the sign-off drivers and loads. It was run on the
-views of R20 and of E19. Section 6 of the run record *R20 Clean make
-signoff, frozen design* gives the figures of R20, and section 7 of the run
-record *Hand-off views of R13, E13, R19 and E19* those of E19. On both
-levels the setup and hold arcs equalled the flat ones to 0.1 ps, and
-clock-to-output was 0.2 to 0.8 ps early. On R20 the worst slack of every
-mode and corner was within 0.5 ps of sign-off's, and the largest
-difference was setup in the scan_shift mode at SS (+34.7 against
-+35.2 ps). On E19 it was within 0.77 ps, except setup in the scan_shift
-mode at SS, which was 1.23 ps below sign-off's (+37.79 against
-+39.02 ps). On both levels that path starts at ``rst_n``, whose budget
-counts in the views from one register for all three corners and in
-sign-off from the register nearest the mean of SS.
+views of R20 and of E20. Section 6 of the run record *R20 Clean make
+signoff, frozen design* gives the figures of R20. On both levels the setup
+and hold arcs equalled the flat ones to 0.1 ps, and clock-to-output was
+0.2 to 0.8 ps early. On R20 the worst slack of every mode and corner was
+within 0.5 ps of sign-off's, and the largest difference was setup in the
+scan_shift mode at SS (+34.7 against +35.2 ps). On E20 the flat setup in
+the functional mode at SS was +6.57 ps against sign-off's +6.6 ps, and
+setup in the scan_shift mode at SS was +29.35 against +28.9 ps. Hold at
+FF was +8.27 ps in both modes, against sign-off's +8.3 ps. On both
+levels the scan_shift path starts at ``rst_n``, whose budget counts in the
+views from one register for all three corners and in sign-off from the
+register nearest the mean of SS.
 
 8. Kit update ECO
 =================
@@ -587,36 +584,43 @@ After sign-off the kit bans SLVT sequential cells and every AOI or OAI cell
 with four logic inputs, and raises the unit wire capacitance of M1 to M7 by
 12%. The ECO absorbs both on the frozen routed database, and its views are
 built with ``make eco-views`` under the derived extraction rules (section
-7.1). The kit update ECO document gives the steps. What the ECO of run E19
-changed on R19 is listed in the following table.
+7.1). The kit update ECO document gives the steps. What the ECO of run E20
+changed on R20 is listed in the following table.
 
 ====================================  ===========================================  ========
 Change                                Extent                                       Run
 ====================================  ===========================================  ========
-Banned cells replaced                 591 four-input AOI and OAI cells, each       E19
+Banned cells replaced                 591 four-input AOI and OAI cells, each       E20
                                       by its AO or OA twin and an inverter in
                                       place (560 ``OAI22x1``, 23 ``AOI211x1``
-                                      and 8 ``AOI22x1``). R19 held no SLVT
+                                      and 8 ``AOI22x1``). R20 held no SLVT
                                       sequential cell.
-Timing repair                         1,302 cells and 2,838 nets changed, then     E19
-                                      26 cells and 56 nets in a second pass on
+Timing repair                         1,290 cells and 2,818 nets changed, then     E20
+                                      64 cells and 143 nets in a second pass on
                                       the extraction of the first pass's
                                       routes. No threshold swap was needed
                                       after routing.
-Routing                               3,204 nets routed again after the first      E19
-                                      pass and 125 after the second, with every
-                                      other wire kept and no marker left
-Kept standard cells in place          99.98% (55,823 of 55,834)                    E19
-Macros, pins, outline                 Unchanged                                    E19
+Routing                               3,056 nets routed again after the first      E20
+                                      pass, in two rounds, and 356 after the
+                                      second, with every other wire kept and
+                                      no marker left
+Kept standard cells in place          99.96% (55,774 of 55,797)                    E20
+Macros, pins, outline                 Unchanged                                    E20
 ====================================  ===========================================  ========
+
+The first routing round of the first pass stopped on a pin without an
+access point (DRT-1231 on ``u_dequeue.g_consumer[7].second_meta[20]``, pin
+``SE``), which the ECO had not touched. The second round cleared the wires
+around it and routed clean.
 
 For the cluster the ECO changes the netlist, the SPEF, the GDS and the
 timing models, but not the abstract's pins or outline. Its figures are
-given by the E19 rows of each table. E19 passed sign-off with +11.2 ps of
-setup at SS and +8.3 ps of hold at FF, against +19.8 ps and +8.9 ps (est.)
-on R19. The ECO widened the gap between the two clock trees by 2.3 to
-4.0 ps (section 3.2), so its ``aclk`` balance fails the project's clock
-report at SS as well as at FF (section 9).
+given by the E20 rows of each table. E20 passed sign-off with +6.6 ps of
+setup at SS and +8.3 ps of hold at FF, against +12.6 ps and +9.4 ps (est.)
+on R20. The kit update's wire capacitance widened the register spread of
+``clk`` at SS from 110.5 to 117.6 ps, beyond the plan's 116.3 ps, and the
+project's clock report fails on it (section 9). The balance of ``aclk``
+against ``clk`` passes on E20 (section 3.2).
 
 9. Open items
 =============
@@ -627,23 +631,26 @@ The following items are open for integration.
    and all of the project's own checks. In its clock report the ``aclk``
    mean arrives 6.7 ps after the ``clk`` mean at SS and 1.6 ps before it
    at FF, against the plan's 10 ps, and the register spread is 110.5 ps at
-   SS against the plan's 116.3 ps. E19 passes the sign-off command, but
-   the project's own clock report fails on the balance of ``aclk`` against
-   ``clk``. On E19 the ``aclk`` mean is 13.5 ps ahead at FF and 12.3 ps at
-   SS, so the ECO's report fails at both corners. Its register spread
-   passes, with 114.7 ps at SS. The balance of E19 also lies beyond the
-   hold bound between the clock pins, so the cluster must not balance the
-   two pins to their own insertion delays (section 3.3).
+   SS against the plan's 116.3 ps. E20 passes the sign-off command, but
+   the project's own clock report fails on the ``clk`` register spread at
+   SS, which is 117.6 ps against the plan's 116.3 ps. Under the kit
+   update's wire capacitance the latest ``clk`` register moved from 414.1
+   to 429.0 ps and the earliest from 303.7 to 311.4 ps, and R20's spread
+   grew by 7.1 ps. Because the ECO repairs timing and does not rebuild
+   the tree, room for this growth must be left in the frozen tree. The
+   balance passes on E20, with the ``aclk`` mean 1.8 ps after the ``clk``
+   mean at SS and 4.4 ps before it at FF.
 2. The plan's setup margin of +30 ps after routing is missed. R20 has
-   +12.6 ps and E19 +11.2 ps in the functional mode at SS. The worst paths
+   +12.6 ps and E20 +6.6 ps in the functional mode at SS. The worst paths
    of R20 run from ``enq_queue[0]`` to the enables of the queue table's
-   head clock gates. The hold margin of +8 ps is met, with +9.4 ps (est.)
-   on R20 and +8.3 ps on E19 at FF.
+   head clock gates, and that of E20 from ``reserve_select[63]`` to the
+   enable of consumer 3's head clock gate. The hold margin of +8 ps is
+   met, with +9.4 ps (est.) on R20 and +8.3 ps on E20 at FF.
 3. The plan asks for every SRAM clock pin ahead of the registers that drive
    it. On R20 the link SRAMs of banks 1 and 2 take their clock 0.2 and
    3.5 ps after the ``clk`` mean at SS, and that of bank 0 takes it 0.5 ps
-   before the mean. On E19 the link SRAMs of banks 0 to 2 take it 5.0 to
-   9.4 ps after the mean. The worst hold path of R20 at FF ends at bank 0's
+   before the mean. On E20 the link SRAMs of banks 0 to 2 take it 3.1 to
+   7.4 ps after the mean. The worst hold path of R20 at FF ends at bank 0's
    link SRAM (+9.4 ps, est.).
 4. The fakerams have typical-only timing views and no layout, so their
    timing is derated by 10% at every corner, every path that touches them
@@ -654,21 +661,23 @@ The following items are open for integration.
    together.
 6. The Liberty gives each output one clock-to-output arc, so hold at the
    level above on paths from the block's outputs is optimistic by up to
-   16.1 ps at FF on R20 and 16.3 ps on E19 (section 7.4). Only the
+   16.1 ps at FF on R20 and 16.2 ps on E20 (section 7.4). Only the
    ``func`` mode has a Liberty.
 7. The skew between the clock pins (section 3.3) was measured on the views
-   of R20 and E19 only, with the block's own drivers and loads.
+   of R20 and E20 only, with the block's own drivers and loads.
 8. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
-   on 62 of the die's 308 windows in each draw. Only the default draw of
-   R20 has finished so far, and it passed with no judged marker. Its other
-   44,951 markers lie in rules that stock blocks break too, and are not
-   judged. E19 had three draws (the default and seeds 2 and 3), and every
-   draw passed.
+   on 62 of the die's 308 windows in each draw. R20 had three draws (the
+   default and seeds 2 and 3), and each passed with no judged marker. Their
+   other 44,951 to 46,803 markers lie in rules that stock blocks break too,
+   and are not judged. The default draw of E20 passed in the same way,
+   with 45,893 such markers. Its draws of seeds 2 and 3 and the release
+   run of its sign-off (``signoff run --release``) had not finished when
+   this was written.
 9. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 10. No test patterns were generated, and capture was not simulated.
-11. The views of E19 were written after the run by ``make
-    handoff-figures`` and are kept outside the run's build folder. They
-    were built once, and no second build was compared with them.
+11. The views of E20 were written by ``make eco-views`` into a folder
+    outside the run, which keeps none for the ECO. They were built once,
+    and no second build was compared with them.
