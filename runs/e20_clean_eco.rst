@@ -79,7 +79,7 @@ Detailed route markers                      0                     0
 ==========================================  ====================  ====================
 
 The drop and power figures rest on the abstract SRAM power and are
-estimates. The ECO's views were written by the run (``eco/views``).
+estimates.
 
 3. Paths the ECO left alone
 ===========================
@@ -137,6 +137,11 @@ had passed.
 5. Release bars, DRC draws and views
 ====================================
 
-``signoff run signoff/eqm_eco.toml --release``, the ``--seed 2`` and
-``--seed 3`` DRC draws and the read-back of the ECO's views have not been
-run on E20 yet. The default DRC draw of the run passed.
+E20's views were written by ``make eco-views`` from E20's database into a
+folder outside the run, since the run keeps none for the ECO, and read
+back in fresh sessions (``runs/excerpts/e20_views_read.txt``). The flat
+read-back gave +6.57 ps of setup in ``func`` at SS (sign-off +6.6 ps),
++29.35 ps in ``scan_shift`` at SS (sign-off +28.9 ps, measured from the
+budget reference register) and +8.27 ps of hold at FF (sign-off +8.3 ps).
+
+E20_RELEASE_DRC
