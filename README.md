@@ -28,13 +28,13 @@ frozen at commit `8691377`, with the outline fixed in `flow/floorplan.tcl`.
 CI passed in a clean clone at commit `c599c9c` (17.5 min). The last named
 release, release 1.0, is commit `c9fc6f3` (tag `release-1.0`), built on
 R19 and E19, which were not signed off. No release has been named on R20
-and E20 yet, because the ECO level's release bars and extra DRC draws have
-not been run.
+and E20, because the ECO level is not signed off and its open class (the
+register spread under the kit update) has had one attempt.
 
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
 | Frozen design (`signoff/eqm.toml`), R20 | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
-| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release` not yet run | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
+| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release`: `SIGNOFF PASS eqm_eco: 30 passed` | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
 
 The frozen design R20 is **signed off**: the sign-off command passes with
 the lock compared, its release bars pass with the recorded figures compared
@@ -45,9 +45,12 @@ clock report fails on the `clk` register spread at SS by 1.3 ps
 (`signoff/pending`). The kit update's wire capacitance widened the spread
 from R20's 110.5 ps to 117.6 ps, where R19's grew from 109.0 to 114.7 ps in
 E19. The ECO repairs timing and does not rebuild the tree, so the room has
-to come from the frozen tree. The ECO's release bars, its further DRC draws
-and the read-back of its views have not been run on E20 yet, and the
-integration notes still give E19's figures for the ECO level. The figures are in `runs/signoff.csv`. Each figure names its
+to come from the frozen tree. The ECO's release bars pass too
+(`SIGNOFF PASS eqm_eco: 30 passed`, `runs/excerpts/e20_release.txt`),
+since the pending row names the project's own check, and both levels'
+views were read back in fresh sessions (`runs/excerpts/r20_views_read.txt`,
+`runs/excerpts/e20_views_read.txt`). The integration notes carry R20 and
+E20. The figures are in `runs/signoff.csv`. Each figure names its
 run, and `runs/runs.rst` gives the commit of each run.
 
 The targets are listed against the measured results in the following table.
@@ -129,7 +132,7 @@ Other targets are listed in the following table.
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/testbench.rst`, `doc/model.rst`, `doc/scan.rst`, `doc/flow.rst`
 - `doc/eco.rst`: the kit update ECO
-- `doc/integration.rst`: integration notes for the level above, with the figures of R20 for the frozen design and, for the ECO level, still those of E19
+- `doc/integration.rst`: integration notes for the level above, with the figures of R20 and E20
 - `runs/`: run table and records
 
 ## Open items
