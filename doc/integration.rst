@@ -668,13 +668,11 @@ The following items are open for integration.
 8. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
-   on 62 of the die's 308 windows in each draw. R20 had three draws (the
-   default and seeds 2 and 3), and each passed with no judged marker. Their
-   other 44,951 to 46,803 markers lie in rules that stock blocks break too,
-   and are not judged. The default draw of E20 passed in the same way,
-   with 45,893 such markers. Its draws of seeds 2 and 3 and the release
-   run of its sign-off (``signoff run --release``) had not finished when
-   this was written.
+   on 62 of the die's 308 windows in each draw. R20 and E20 had three
+   draws each (the default and seeds 2 and 3), and each passed with no
+   judged marker. Their other 44,951 to 47,483 markers lie in rules that
+   stock blocks break too, and are not judged. The release bars of the
+   sign-off command (``signoff run --release``) pass on both levels.
 9. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 10. No test patterns were generated, and capture was not simulated.

@@ -144,4 +144,19 @@ read-back gave +6.57 ps of setup in ``func`` at SS (sign-off +6.6 ps),
 +29.35 ps in ``scan_shift`` at SS (sign-off +28.9 ps, measured from the
 budget reference register) and +8.27 ps of hold at FF (sign-off +8.3 ps).
 
-E20_RELEASE_DRC
+``signoff run signoff/eqm_eco.toml --release`` on E20's build folder
+passed (``SIGNOFF PASS eqm_eco: 30 passed``,
+``runs/excerpts/e20_release.txt``), with the record check comparing E20's
+recorded figures. The own clock report's row in ``signoff/pending`` is
+under a key of the project's own, which the release bars do not read.
+Besides the default draw of the run, the DRC was drawn with ``--seed 2``
+and ``--seed 3`` (``runs/excerpts/e20_drc_draws.txt``). The results are
+listed in the following table.
+
+=======  ===========  ==============  ==============
+Draw     Windows      Judged markers  Stock markers
+=======  ===========  ==============  ==============
+Default  62           0               45,893
+Seed 2   62           0               47,420
+Seed 3   62           0               47,483
+=======  ===========  ==============  ==============

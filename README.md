@@ -91,7 +91,7 @@ The targets are listed against the measured results in the following table.
 | Kit update ECO: static IR drop, worst per rail | <= 3% | VDD 1.63%, VSS 2.07% (estimate) | E20, sign-off |
 | Kit update ECO: `aclk` mean against `clk` mean | within 10 ps at SS and FF | 1.8 ps behind at SS, 4.4 ps ahead at FF | E20, own clock report |
 | Kit update ECO: clock register spread at SS (`clk`) | <= 116.3 ps | FAIL: 117.6 ps | E20, own clock report |
-| Kit update ECO: DRC | clean | clean on the run's default draw; `--seed 2` and `--seed 3` not yet drawn on E20 | E20, sign-off |
+| Kit update ECO: DRC | clean | clean on three draws (default, `--seed 2`, `--seed 3`) | E20, sign-off |
 
 ## Build and test
 
