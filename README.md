@@ -22,10 +22,10 @@ The figures come from run R20, `make signoff SIGNOFF_ARGS=--record` on a
 clean checkout of commit `36bfade` with `build/` empty
 (`runs/r20_clean_signoff.rst`), and from E20, the kit update ECO in the
 same run (`runs/e20_clean_eco.rst`). The commits after `36bfade` change
-documents, records and the analysis scripts `scripts/sram_taps.tcl` and
+documents, records, `signoff/pending` and the analysis scripts `scripts/sram_taps.tcl` and
 `scripts/gate_lead.tcl` only, so they rebuild the same databases. The RTL is
 frozen at commit `8691377`, with the outline fixed in `flow/floorplan.tcl`.
-CI passed in a clean clone at commit `c599c9c` (17.5 min). The last named
+CI passed in a clean clone at commit `c599c9c` (17.5 min), and the commits after it change records, documents and the text of the ECO's row in `signoff/pending` only. The last named
 release, release 1.0, is commit `c9fc6f3` (tag `release-1.0`), built on
 R19 and E19, which were not signed off. No release has been named on R20
 and E20, because the ECO level is not signed off and its open class (the
