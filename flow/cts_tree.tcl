@@ -184,6 +184,85 @@ foreach net [$block getNets] {
 puts [format "clock leaves: %d moved, %d split, %d BUFx4, %d BUFx8, %d BUFx12" $moves $splits \
   [dict get $sizes 4] [dict get $sizes 8] [dict get $sizes 12]]
 
+# ----------------------------------------------------------------------------
+# Gated roots
+# ----------------------------------------------------------------------------
+# Each split above hangs its far half on the net that fed the leaf, and
+# behind a clock gate that net is the gated group's root. The tail gates
+# of the queue table thus drove 10 to 18 leaf buffers from one BUFx12 in the
+# middle of a band of up to 140 um (R20: 40 roots over 100 um), routed at
+# 1.3 to 1.8 times that length (queue 12: 130 um, 240 um routed, 57.7 fF
+# against 38.3 fF on the estimate). Those groups came out 20 to 34 ps
+# later against the mean once routed than on this stage's estimate, and
+# were the latest registers of the block: queue 12 set the clk register
+# spread at 110.5 ps in R20 and at 117.6 ps under the kit update (E20),
+# over the plan's 116.3 ps. A gated root over 80 um that drives eight
+# buffers or more is therefore cloned: a second buffer of the root's cell
+# beside it, on the gate's output, takes one half of the leaf buffers, split
+# at the median of the longer side of their box. Each half then hangs on a
+# net of half the load and length, and both keep the group's depth.
+proc gated_root_sinks {gate} {
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} { return {} }
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return {} }
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} { return {} }
+  set driver [$root findITerm Y]
+  set sinks {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return {} }
+    lappend sinks $iterm
+  }
+  return [list $driver $sinks]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set root_clones 0
+foreach gate $gates {
+  set found [gated_root_sinks $gate]
+  if {$found eq {}} continue
+  lassign $found driver sinks
+  if {[llength $sinks] < 8 || [leaf_span $driver $sinks] <= 80} continue
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set middle [expr {[llength $ordered] / 2}]
+  set root [$driver getInst]
+  set clone [odb::dbInst_create $block [$root getMaster] [$root getName]_clone]
+  set net [odb::dbNet_create $block [[$driver getNet] getName]_clone]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$root findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach entry [lrange $ordered $middle end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation {*}[$root getLocation]
+  $clone setPlacementStatus PLACED
+  incr root_clones
+}
+puts [format "gated roots: %d of %d cloned" $root_clones [llength $gates]]
+
 # Only the trunks of clk and aclk keep the builder's double spacing. The
 # roots of the 511 gated groups had it too, and the 64 queue-tail roots
 # cross one horizontal band of the queue table for about 100 um each, where
