@@ -272,7 +272,9 @@ table for two draws. The columns before and after are the bench without and
 with the refill rounds of the full run. The figures after are those that
 sign-off recorded in run R17 (draw 1, the default draw) and those of
 ``signoff run signoff/eqm.toml --only mutants --seed 2`` at commit 2d97256
-(draw 2), which left the same survivors as the table below.
+(draw 2), which left the same survivors as the table below. The function
+checks at commit d5eac8f, on the RTL that run R20 signed off, gave the same
+figures and the same survivors for draw 1.
 
 ====  ===============  ===============  ===============  ===============
 Draw  All, before      All, after       Control, before  Control, after
@@ -293,19 +295,44 @@ reasons in the following table.
 ====  ====  ==============================================  ===================================================
 Draw  No.   Mutant                                          Reason it is not seen at the ports
 ====  ====  ==============================================  ===================================================
-1     19    Reset value of the consumer 0 response          The payload is defined only while
-            payload register, bit 2 set                     ``cons_rsp_valid`` is high (4.2), and every beat
-                                                            loads the register before it is valid
-1     101   Chase load clock gate of consumer 2 without     The registers behind the gate are read only by a
-            reset                                           chase, and every chase loads them when it starts
+1     19    Reset value of the consumer 0 response          Bit 2 of ``cons_rsp_sequence[17:0]`` is 1 from the
+            metadata register, bit 2 set                    core reset until the first beat of consumer 0,
+                                                            while ``cons_rsp_valid[0]`` is low and the payload
+                                                            is not defined (4.2). Every beat loads the
+                                                            register before it is valid.
+1     101   Chase load clock gate of consumer 2 without     The four registers behind the gate have no reset
+            reset in its enable                             value, and they are read only while a chase is in
+                                                            progress, which loaded them when it started. The
+                                                            loads during reset reach no output.
 1     104   Cache slot 3 of bank 3 loaded on every push     Slot 3 is read only while the cache holds four
-                                                            rows, and the push that fills it writes it again
+                                                            rows. The push that brings the cache to four rows,
+                                                            and a push that meets an allocation while it holds
+                                                            four, both write the slot with the right row.
 2     7     Chase arbiter of bank 3 always ranks            The order in which chases of different consumers
             consumer 0 above the others                     share a bank is not defined, and no limit under
                                                             contention is given (4.4)
 2     102   Chase arbiter of bank 0 never rotates           As mutant 7
 2     12    ``aresetn`` ignored while ``scan_mode`` is 1    ``scan_mode`` is 0 in function (2)
 ====  ====  ==============================================  ===================================================
+
+Mutants 101 and 104 change no output in any cycle, so no test at the ports
+can catch them. Mutant 19 changes an output only where the Interface leaves
+it free. The RTL as written does hold the payload at 0 while
+``cons_rsp_valid`` is low, because the head register loads zeros at the
+handshake of a beat that no other beat follows. The Interface does not
+promise this, so a check of it would be a rule of the bench's own, and the
+bench has none.
+
+The three survivors of draw 1 were applied to a copy of the RTL, and every
+output port was compared in every cycle of the twelve runs against the RTL
+as written, from random and from all-ones starts. Mutants 101 and 104 gave
+identical traces. Mutant 19 differed only in that bit of consumer 0 while
+``cons_rsp_valid[0]`` was low. A property check of the free list alone and of
+the dequeue engine alone, with the store's grant rules as assumptions,
+proved by induction that mutant 104 changes no output of the free list, that
+the registers behind the gate of mutant 101 equal their unmutated values
+whenever a chase or head write is in progress, and that the metadata of
+mutant 19 equals its unmutated value whenever ``cons_rsp_valid`` is high.
 
 8. Not covered
 ==============
