@@ -240,25 +240,27 @@ Sign-off's bench check recorded the same five figures in run R17. The
 dequeue rate can exceed one event per cycle over a window, because the
 response buffers filled before the window drain into it.
 
-The run times of ``make bench`` at commit 2d97256 are listed in the
-following table. The build took 20.2 s with 8 jobs, and the twelve runs
-took 23.9 s together, on a machine that was running the flow beside them.
+The run times of ``scripts/run_bench.sh`` with ``BENCH_JOBS=2`` at commit
+10b6b66 are listed in the following table. The build took 45.2 s with two
+jobs, and the twelve runs took 24.7 s together, against the 40 s that
+sign-off allows, on a machine that was running the flow beside them. The
+same script at commit d5eac8f, with the same bench, gave 24.2 s.
 
 =========================  ======  ======
 Run                        Cycles  Time
 =========================  ======  ======
-``test=workload``          5,583   1.4 s
+``test=workload``          5,583   1.2 s
 ``test=latency``           1,323   0.3 s
 ``test=batch``             1,247   0.3 s
-``test=full``              20,665  5.0 s
+``test=full``              20,665  5.2 s
 ``test=races``             8,591   2.0 s
 ``test=backpressure``      3,669   1.0 s
-``test=axi``               9,077   1.9 s
-``test=reset +seed=1``     5,729   1.3 s
-``test=reset +seed=2``     5,729   1.4 s
-``test=random +seed=1``    12,957  3.4 s
-``test=random +seed=2``    14,857  3.0 s
-``test=random +seed=3``    13,177  2.9 s
+``test=axi``               9,077   1.8 s
+``test=reset +seed=1``     5,729   1.4 s
+``test=reset +seed=2``     5,729   1.5 s
+``test=random +seed=1``    12,957  3.2 s
+``test=random +seed=2``    14,857  3.6 s
+``test=random +seed=3``    13,177  3.1 s
 =========================  ======  ======
 
 The full run is slower per cycle than the others because the monitor
