@@ -164,12 +164,15 @@ Other targets are listed in the following table.
   untouched hold endpoint at SS read 8.2 ps less than in R20 (E20 record,
   section 3). Both of E20's routing passes lost most of the repair's setup
   (+41.1 to -25.5 ps, then +42.6 to +6.6 ps).
-- The sign-off mutants check passes its bars (29 of 30 and 18 of 20), but
-  three mutants survive without a better test: 19 (a constant bit of
-  consumer 0's head metadata reset, `rtl/eqm_dequeue.sv` line 345), 101
-  (bank 0's arbiter reset stuck at 0 in consumer 2's load gate enable, line
-  216) and 104 (`push_slot == 2` stuck at 1 in bank 3's cache slot gate
-  enable, `rtl/eqm_free_list.sv` line 120).
+- The sign-off mutants check passes its bars (29 of 30 and 18 of 20), and
+  its three survivors have no test at the ports. Mutants 101 (no reset in
+  the enable of consumer 2's chase load gate, `rtl/eqm_dequeue.sv` line
+  216) and 104 (cache slot 3 of bank 3 loaded on every push,
+  `rtl/eqm_free_list.sv` line 120) change no output. Mutant 19 (bit 2 of
+  the reset value of consumer 0's response metadata, `rtl/eqm_dequeue.sv`
+  line 345) shows only on `cons_rsp_sequence` while `cons_rsp_valid` is
+  low, where the Interface leaves the payload undefined (EQM Testbench,
+  section 7).
 - The Liberty gives each output one clock-to-output value, so hold at the
   level above on paths from the block's outputs is optimistic by up to
   16.1 ps at FF (R20, `runs/excerpts/r20_views_read.txt`), and only the
