@@ -317,8 +317,8 @@ Draw  No.   Mutant                                          Reason it is not see
 2     12    ``aresetn`` ignored while ``scan_mode`` is 1    ``scan_mode`` is 0 in function (2)
 ====  ====  ==============================================  ===================================================
 
-Mutants 101 and 104 change no output in any cycle, so no test at the ports
-can catch them. Mutant 19 changes an output only where the Interface leaves
+In the property checks below, mutants 101 and 104 change no output, so no
+test at the ports can catch them. Mutant 19 changes an output only where the Interface leaves
 it free. The RTL as written does hold the payload at 0 while
 ``cons_rsp_valid`` is low, because the head register loads zeros at the
 handshake of a beat that no other beat follows. The Interface does not
@@ -335,6 +335,9 @@ proved by induction that mutant 104 changes no output of the free list, that
 the registers behind the gate of mutant 101 equal their unmutated values
 whenever a chase or head write is in progress, and that the metadata of
 mutant 19 equals its unmutated value whenever ``cons_rsp_valid`` is high.
+The trace comparison and the property checks were run once, at commit
+d5eac8f, with scripts that are not part of the repository, so no make target
+rebuilds them and the checks were not seen to fail on a bad input.
 
 8. Not covered
 ==============
