@@ -168,7 +168,8 @@ Other targets are listed in the following table.
   its three survivors have no test at the ports. Mutants 101 (no reset in
   the enable of consumer 2's chase load gate, `rtl/eqm_dequeue.sv` line
   216) and 104 (cache slot 3 of bank 3 loaded on every push,
-  `rtl/eqm_free_list.sv` line 120) change no output. Mutant 19 (bit 2 of
+  `rtl/eqm_free_list.sv` line 120) changed no output in property checks
+  that the repository does not hold. Mutant 19 (bit 2 of
   the reset value of consumer 0's response metadata, `rtl/eqm_dequeue.sv`
   line 345) shows only on `cons_rsp_sequence` while `cons_rsp_valid` is
   low, where the Interface leaves the payload undefined (EQM Testbench,
