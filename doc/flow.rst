@@ -375,7 +375,22 @@ such a buffer (442 moved, 291 split), and its two worst clock pins at TT
 (61.4 and 58.3 ps before the routed repair split them) sat on mixed nets.
 Counting those too moved 524 buffers and split 444 leaves in R19, whose
 routed clock pins were all under 57 ps at TT (50.5 ps at worst), so no leaf
-was split after routing. Only the trunks of ``clk`` and ``aclk`` keep the builder's double
+was split after routing.
+
+Each split hangs its far half on the net that fed the leaf, and behind a
+clock gate that net is the gated group's root. In R20 the tail gates of the
+queue table drove 10 to 18 leaf buffers from one ``BUFx12`` in the middle of
+a band up to 140 um wide, and those roots were routed at 1.3 to 1.8 times
+their half perimeter (queue 12: 130 um, 240 um routed, 57.7 fF against
+38.3 fF on the estimate). Their groups came out 20 to 34 ps later against
+the mean once routed than on the estimate, and queue 12 set the register
+spread (110.5 ps, and 117.6 ps under the kit update in E20). A gated root
+whose box exceeds 80 um and which drives eight buffers or more is therefore
+cloned: a second buffer of the root's cell beside it, on the gate's output,
+takes the half of the leaf buffers beyond the median of the box's longer
+side. In R21 this cloned 40 of the 511 gated roots, and the routed spread
+at SS before the routed repair fell from 109.9 to 99.2 ps (R21 record,
+section 3). Only the trunks of ``clk`` and ``aclk`` keep the builder's double
 spacing. The 64 queue-tail groups share the bit-slice columns of the queue
 table, and 14 of their double-spaced roots lost the rule in global routing
 (run R09).

@@ -40,11 +40,6 @@ set figures [list "routed, func" [timing_figures]]
 set routed_nets  [net_signatures $block]
 set routed_cells [cell_snapshot $block]
 
-# The global router starts from the guides in the database and takes up
-# only the nets that the repair touches.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Clock leaf nets
 # ----------------------------------------------------------------------------
@@ -131,7 +126,26 @@ lappend figures "repaired, shift" [timing_figures]
 legalize_changed $block $routed_cells
 set cells_changed [llength [changed_cells $block $routed_cells]]
 set changed_nets [unroute_changed $block $routed_nets]
-global_route -end_incremental -congestion_report_file $build/reports/5_4_repair_congestion.rpt
+
+# The incremental global router, open during the repair, stopped R21's
+# setup repair with GRT-0703 (no route segment at a pin) on a buffer move,
+# and opened after the repair it routed none of the 209 new nets. The
+# repair therefore runs without it, and the whole design is routed globally
+# again afterwards. The detailed router keeps every wire that is left and
+# takes the new guides for the changed nets.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_4_repair_congestion.rpt
+
+set unguided {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "global routing left [llength $unguided] changed nets without guides, [lindex $unguided 0] first"
+}
 write_db $build/5_4_repair.odb
 
 # ----------------------------------------------------------------------------
