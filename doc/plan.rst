@@ -356,6 +356,7 @@ Routed slew to the kit update RC            +16%        --          R13 to E13, 
 Routed clock pin slew to the kit update RC  +12%        --          R13 to E13, at TT
 Routed repair to routing of its changes     -11.3 ps    -1.2 ps     R19, 352 nets routed again
 Same, with the 42 ps aim                    -29.8 ps    -0.6 ps     R20, 410 nets routed again
+Same, guides from a full global route       -14.9 ps    -1.4 ps     R21, 416 nets routed again
 ==========================================  ==========  ==========  ===========================
 
 The flow therefore repairs setup with a margin of 40 ps after the clock tree
@@ -366,7 +367,9 @@ estimates, and routing them took 11.3 ps of its setup in R19, so its setup
 repair aims 12 ps higher (42 ps), while its hold repair keeps 30 ps of setup.
 In R20 that repair reached +42.4 ps and routing took 29.8 ps of it, on the
 enable paths of the queue table's head clock gates, so the margin after
-routing is still missed there. Hold is repaired with 10 ps after the tree and after global routing
+routing is still missed there. In R21, whose routed repair took its guides
+from a global route of the whole design, routing took 14.9 ps and left
++28.0 ps. Hold is repaired with 10 ps after the tree and after global routing
 and again on the routed extraction, which covers the kit update's 7.5 ps.
 Hold at the global route says little about the routed hold, because the
 routed clock wires move it by up to 34 ps, so the routed repair carries it.

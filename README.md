@@ -18,40 +18,46 @@ table in the south arm.
 
 ## Status
 
-The figures come from run R20, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit `36bfade` with `build/` empty
+The recorded figures come from run R20, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit `36bfade` with `build/` empty
 (`runs/r20_clean_signoff.rst`), and from E20, the kit update ECO in the
-same run (`runs/e20_clean_eco.rst`). The commits after `36bfade` change
-documents, records, `signoff/pending` and the analysis scripts `scripts/sram_taps.tcl` and
-`scripts/gate_lead.tcl` only, so they rebuild the same databases. The RTL is
-frozen at commit `8691377`, with the outline fixed in `flow/floorplan.tcl`.
-CI passed in a clean clone at commit `c599c9c` (17.5 min), and the commits after it change records, documents and the text of the ECO's row in `signoff/pending` only. The last named
-release, release 1.0, is commit `c9fc6f3` (tag `release-1.0`), built on
-R19 and E19, which were not signed off. No release has been named on R20
-and E20, because the ECO level is not signed off and its open class (the
-register spread under the kit update) has had one attempt.
+same run (`runs/e20_clean_eco.rst`). The RTL is frozen at commit `8691377`,
+with the outline fixed in `flow/floorplan.tcl`. CI passed in a clean clone
+at commit `c599c9c` (17.5 min). The last named release, release 1.0, is
+commit `c9fc6f3` (tag `release-1.0`), built on R19 and E19, which were not
+signed off. No release has been named since.
+
+The flow has changed twice since R20, so the flow at the head of the
+repository rebuilds R21's databases and not R20's. Commit `d5eac8f` clones
+the long roots of gated clock groups at the tree stage, the second attempt
+on the register spread that E20 missed, and commit `cad5cd5` runs the
+routed repair without the incremental global router, which stopped R21
+with GRT-0703. Run R21 began as a clean `make signoff` of `d5eac8f`,
+stopped in the routed repair, and was taken on from that stage at
+`cad5cd5` in the same build folder. Its two levels were then signed off
+in `make signoff`'s order without `--record` (`runs/r21_gated_roots.rst`),
+so R21 is not a recorded run and `runs/signoff.csv` still holds R20.
 
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
-| Frozen design (`signoff/eqm.toml`), R20 | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
-| Kit update ECO (`signoff/eqm_eco.toml`), E20 | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release`: `SIGNOFF PASS eqm_eco: 30 passed` | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps; `aclk` balance passes, 1.8 ps at SS, 4.4 ps at FF) | **no** |
+| Frozen design (`signoff/eqm.toml`), R20, recorded | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
+| Kit update ECO (`signoff/eqm_eco.toml`), E20, recorded | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release`: `SIGNOFF PASS eqm_eco: 30 passed` | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps) | **no** |
+| Frozen design, R21, not recorded | `SIGNOFF PASS eqm: 29 passed`, lock and record compared | every own check passes; `clk` register spread 99.2 ps at SS | yes, by hand |
+| Kit update ECO, E21, not recorded | not yet run to its end: the ECO was routing its second pass at this commit | not run | no |
 
-The frozen design R20 is **signed off**: the sign-off command passes with
-the lock compared, its release bars pass with the recorded figures compared
-(`runs/excerpts/r20_release.txt`), the DRC passes on three draws, and every
-own check passes, the `aclk` balance among them (third attempt, after R17
-and R19). The kit update ECO E20 is **not signed off**, because the own
-clock report fails on the `clk` register spread at SS by 1.3 ps
-(`signoff/pending`). The kit update's wire capacitance widened the spread
-from R20's 110.5 ps to 117.6 ps, where R19's grew from 109.0 to 114.7 ps in
-E19. The ECO repairs timing and does not rebuild the tree, so the room has
-to come from the frozen tree. The ECO's release bars pass too
-(`SIGNOFF PASS eqm_eco: 30 passed`, `runs/excerpts/e20_release.txt`),
-since the pending row names the project's own check, and both levels'
-views were read back in fresh sessions (`runs/excerpts/r20_views_read.txt`,
-`runs/excerpts/e20_views_read.txt`). The integration notes carry R20 and
-E20. The figures are in `runs/signoff.csv`. Each figure names its
-run, and `runs/runs.rst` gives the commit of each run.
+The frozen design R20 is **signed off** from a clean recorded run: the
+sign-off command passes with the lock compared, its release bars pass with
+the recorded figures compared (`runs/excerpts/r20_release.txt`), the DRC
+passes on three draws, and every own check passes. The kit update ECO E20
+is **not signed off**, because the own clock report fails on the `clk`
+register spread at SS by 1.3 ps (`signoff/pending`). R21's cloned gated
+roots took the frozen spread from 110.5 to 99.2 ps, and setup after
+routing from +12.6 to +28.0 ps (`runs/excerpts/r21_signoff.txt`,
+`runs/excerpts/r21_own_checks.txt`). The kit update ECO on R21 (E21) had not finished when this was written. Both levels are signed
+off only by a clean recorded `make signoff` of the current flow, which has
+not been run. The figures in the table below are R20's and E20's, from
+`runs/signoff.csv`. Each figure names its run, and `runs/runs.rst` gives
+the commit of each run.
 
 The targets are listed against the measured results in the following table.
 
@@ -137,8 +143,17 @@ Other targets are listed in the following table.
 
 ## Open items
 
+- R21's flow has not been run as a clean recorded `make signoff`, so its
+  figures are not released. In R21 the registers of consumers 6 and 7 on the
+  port paths sit 54.8 ps after the mean at FF, against sign-off's 58.1 ps,
+  on a branch net that global routing put on M2 and M3 for 109 um although
+  clocks are given M4 to M7, and the worst clock pin at TT (queue 27's tail
+  leaf) reads 55.8 ps, over the plan's 53 ps aim and under sign-off's 60 ps
+  (R21 record, sections 2 and 5). In R20's final layout a third of the
+  clock wire lies on M2 and M3, while the tree stage estimates every clock
+  wire on M5.
 - The plan's setup margin after routing (section 7.5) is missed: +12.6 ps
-  against +30 ps in R20 (R19: +19.8 ps). The routed repair now aims at
+  against +30 ps in R20 (R19: +19.8 ps), and +28.0 ps in R21. The routed repair now aims at
   42 ps and reached +42.4 ps, and routing its 410 nets took 29.8 ps of it.
   The worst paths run from `enq_queue[0]` to the queue table's head clock
   gate enables, through a select tree that the repairs built differently
@@ -157,8 +172,9 @@ Other targets are listed in the following table.
 - The detailed router stops on pins without access point (`DRT-1231`) and
   the bounded loop clears them: the same untouched pin of the ECO
   (`u_dequeue.g_consumer[7].second_meta[20]`, pin SE) in E17, E19 and E20,
-  and two pins in R20's routing of its repair (`queue_count[527]`, SI, and
-  `u_notify.watermark_threshold[490]`, D). Their cause is not known.
+  two pins in R20's routing of its repair (`queue_count[527]`, SI, and
+  `u_notify.watermark_threshold[490]`, D), and `doorbell_valid[6]`, SE, in
+  R21 and in both passes of E21. Their cause is not known.
 - Near-critical endpoints that the ECO left alone still move by up to 8 ps
   of hold through the coupling of rerouted neighbours, and the worst
   untouched hold endpoint at SS read 8.2 ps less than in R20 (E20 record,
