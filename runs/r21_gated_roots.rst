@@ -169,3 +169,36 @@ against sign-off's 58.1 ps), on the branch that global routing put on M2
 and M3 (section 2). The worst clock pin at TT is queue 27's tail leaf, as
 in R20, now 55.8 ps, over the plan's 53 ps aim for the frozen design and
 under sign-off's 60 ps.
+
+6. Kit update ECO on R21 (E21)
+==============================
+
+The ECO ran by ``make eco`` on R21's final database, beside the frozen
+design's sign-off, and ``signoff run signoff/eqm_eco.toml`` followed
+(``runs/excerpts/e21_signoff.txt``):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1717 s
+   fail port_skew/func/TT/clk: 0.059638 ns (at most 0.058129), u_dequeue.g_consumer[7].credit[1]$_SDFF_PP1_/CLK at 0.3273, mean 0.2676; 4 of 2582 port registers over
+   fail port_skew/func/FF/clk: 0.06162 ns (at most 0.058129), u_dequeue.g_consumer[7].credit[1]$_SDFF_PP1_/CLK at 0.2744, mean 0.2128; 9 of 2582 port registers over
+   SIGNOFF FAIL eqm_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
+The register spread that E20 missed passes: the own clock report on E21's
+layout reads 106.5 ps at SS against 116.3 ps, with ``aclk`` 4.4 ps behind
+at SS and 3.0 ps ahead at FF (``scripts/clock_report.tcl``, run directly on
+``build/eco/6_final.odb`` while ``make own-checks`` was still running).
+The ECO's own targets pass (``scripts/check_eco.py``: no banned cell, no
+macro or pin moved, 99.97% of kept cells in place), and so do setup
+(+5.8 ps at SS), hold (+7.3 ps at FF), clock pin slew (53.0 ps at TT) and
+data slew (273.7 ps at FF).
+
+Sign-off's port skew fails instead. The port registers of consumers 6 and
+7 sat 54.8 ps after the mean at FF in R21, on the branch net that global
+routing put on M2 and M3 (section 2), and the kit update's wire
+capacitance took them to 61.6 ps at FF and 59.6 ps at TT, against 58.1 ps.
+The cloned roots are not on that branch. The cause is the router's layer
+choice for one non-leaf clock net, which R20's global route did not make,
+and which the tree stage's estimate (every clock wire on M5) cannot see.
+This is a new miss of a sign-off check, found by the second attempt on
+the spread; no flow change for it has been run.

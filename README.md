@@ -23,7 +23,8 @@ on a clean checkout of commit `36bfade` with `build/` empty
 (`runs/r20_clean_signoff.rst`), and from E20, the kit update ECO in the
 same run (`runs/e20_clean_eco.rst`). The RTL is frozen at commit `8691377`,
 with the outline fixed in `flow/floorplan.tcl`. CI passed in a clean clone
-at commit `c599c9c` (17.5 min). The last named release, release 1.0, is
+at commit `19a5fa9` (16 min), with the flow of R21, and the commits after it
+change records and documents only. The last named release, release 1.0, is
 commit `c9fc6f3` (tag `release-1.0`), built on R19 and E19, which were not
 signed off. No release has been named since.
 
@@ -43,7 +44,7 @@ so R21 is not a recorded run and `runs/signoff.csv` still holds R20.
 | Frozen design (`signoff/eqm.toml`), R20, recorded | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
 | Kit update ECO (`signoff/eqm_eco.toml`), E20, recorded | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release`: `SIGNOFF PASS eqm_eco: 30 passed` | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps) | **no** |
 | Frozen design, R21, not recorded | `SIGNOFF PASS eqm: 29 passed`, lock and record compared | every own check passes; `clk` register spread 99.2 ps at SS | yes, by hand |
-| Kit update ECO, E21, not recorded | not yet run to its end: the ECO was routing its second pass at this commit | not run | no |
+| Kit update ECO, E21, not recorded | `SIGNOFF FAIL eqm_eco: 29 passed; failed: clocks` (port register skew 61.6 ps at FF and 59.6 ps at TT against 58.1 ps, consumer 7) | clock report passes (`clk` spread 106.5 ps at SS); the rest of `make own-checks` had not finished at this commit | **no** |
 
 The frozen design R20 is **signed off** from a clean recorded run: the
 sign-off command passes with the lock compared, its release bars pass with
@@ -53,7 +54,11 @@ is **not signed off**, because the own clock report fails on the `clk`
 register spread at SS by 1.3 ps (`signoff/pending`). R21's cloned gated
 roots took the frozen spread from 110.5 to 99.2 ps, and setup after
 routing from +12.6 to +28.0 ps (`runs/excerpts/r21_signoff.txt`,
-`runs/excerpts/r21_own_checks.txt`). The kit update ECO on R21 (E21) had not finished when this was written. Both levels are signed
+`runs/excerpts/r21_own_checks.txt`). Under the kit update (E21) the spread reads 106.5 ps and passes, but
+sign-off's port skew fails: consumer 7's port registers, on a branch net
+that global routing put on M2 and M3, arrive 61.6 ps after the mean at FF
+against 58.1 ps (`runs/excerpts/e21_signoff.txt`, R21 record, section 6).
+So neither R21 nor E21 gives both levels signed off. Both levels are signed
 off only by a clean recorded `make signoff` of the current flow, which has
 not been run. The figures in the table below are R20's and E20's, from
 `runs/signoff.csv`. Each figure names its run, and `runs/runs.rst` gives
@@ -144,9 +149,10 @@ Other targets are listed in the following table.
 ## Open items
 
 - R21's flow has not been run as a clean recorded `make signoff`, so its
-  figures are not released. In R21 the registers of consumers 6 and 7 on the
-  port paths sit 54.8 ps after the mean at FF, against sign-off's 58.1 ps,
-  on a branch net that global routing put on M2 and M3 for 109 um although
+  figures are not released. Its kit update ECO E21 fails sign-off's port
+  register skew (61.6 ps at FF, 59.6 ps at TT, against 58.1 ps). In R21 the
+  registers of consumers 6 and 7 on the port paths already sit 54.8 ps after
+  the mean at FF, on a branch net that global routing put on M2 and M3 for 109 um although
   clocks are given M4 to M7, and the worst clock pin at TT (queue 27's tail
   leaf) reads 55.8 ps, over the plan's 53 ps aim and under sign-off's 60 ps
   (R21 record, sections 2 and 5). In R20's final layout a third of the
