@@ -76,8 +76,7 @@ without either.
 2. ``flow/route_repair.tcl`` reads the frozen database with the scaled
    ``setRC.tcl``, removes the fillers, reads the extraction for both
    corners and records every cell and every net's pins, cells and places.
-   The global router is started incrementally from the frozen guides. The
-   listed leaf nets are split, and ``eco/kit_edits.tcl`` replaces the
+   The listed leaf nets are split, and ``eco/kit_edits.tcl`` replaces the
    banned cells (below). Parasitics are estimated from placement and the
    extraction is read again over them, so frozen nets keep their extracted
    values and only new or edited nets are estimated. The repair and the
@@ -86,7 +85,8 @@ without either.
    kept by the hold repair) and 8 ps on hold (``ECO_SLEW_MARGIN`` and ``ECO_HOLD_MARGIN`` in ``eco/eco.mk``),
    where the frozen flow repairs hold with 10 ps. Larger margins were tried
    (section 5). Only the nets whose pins, cells or places changed lose
-   their wires, and the step writes ``5_4_repair.odb``.
+   their wires, the whole design is routed globally to give them guides
+   (flow, section 8), and the step writes ``5_4_repair.odb``.
 3. ``flow/route_changes.tcl`` routes the nets without wires among the
    kept ones, in rounds under the route lock (flow, section 8), extracts
    the result and writes ``5_4_route.odb``.

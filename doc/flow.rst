@@ -519,14 +519,20 @@ flow, and the chain inputs' hold misses of R10 (-31.9 ps at SS from
 legalized with every other cell locked. On R10 the setup figure of this
 step at SS (-10.76 ps) matched sign-off's (-10.8 ps).
 
-Only the nets whose pins, cells or places changed lose their wires. The
-global router gives them new guides incrementally, every other net keeps
-its guides and its detailed wires, and the step writes ``5_4_repair.odb``.
-The resizer's threshold swaps also remove the wires of the nets on the
-swapped cells, through the global router's database callbacks, so the
-detailed router takes those nets as well (2,883 changed and 3,026 to route
-in run E15). ``reports/5_4_repair_figures.txt`` holds the counts and the
-timing of each step.
+Only the nets whose pins, cells or places changed lose their wires, every
+other net keeps its detailed wires, and the step writes ``5_4_repair.odb``.
+The repair runs with the global router closed, and the whole design is
+then routed globally, which gives the changed nets their guides. Until
+R21 the incremental router was open during the repair and gave the
+changed nets their guides as the resizer made them. Its database
+callbacks then also removed the wires of the nets on cells whose threshold
+was swapped (2,883 changed and 3,026 to route in run E15), and in R21 a
+buffer move stopped the setup repair with GRT-0703 (no route segment at a
+pin). Opened only after the repair, the incremental router gave none of
+the 209 new nets a guide, so the stage stops with an error if a changed
+net is left without one. In R21, 406 nets changed and 406 were routed.
+``reports/5_4_repair_figures.txt`` holds the counts and the timing of each
+step.
 
 ``flow/route_changes.tcl`` routes the nets without wires among the kept
 ones in a session of its own, on 14 threads, and writes ``5_4_route.odb``.
