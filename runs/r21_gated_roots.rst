@@ -186,8 +186,9 @@ design's sign-off, and ``signoff run signoff/eqm_eco.toml`` followed
 
 The register spread that E20 missed passes: the own clock report on E21's
 layout reads 106.5 ps at SS against 116.3 ps, with ``aclk`` 4.4 ps behind
-at SS and 3.0 ps ahead at FF (``scripts/clock_report.tcl``, run directly on
-``build/eco/6_final.odb`` while ``make own-checks`` was still running).
+at SS and 3.0 ps ahead at FF, and every other own check passes too: scan
+shift, SLVT 3.58%, the floorplan (16 of 16) and the four-state run
+(``runs/excerpts/e21_own_checks.txt``).
 The ECO's own targets pass (``scripts/check_eco.py``: no banned cell, no
 macro or pin moved, 99.97% of kept cells in place), and so do setup
 (+5.8 ps at SS), hold (+7.3 ps at FF), clock pin slew (53.0 ps at TT) and

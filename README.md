@@ -44,7 +44,7 @@ so R21 is not a recorded run and `runs/signoff.csv` still holds R20.
 | Frozen design (`signoff/eqm.toml`), R20, recorded | `SIGNOFF PASS eqm: 28 passed`, lock compared; `--release`: `SIGNOFF PASS eqm: 29 passed` | scan shift, SLVT share, clock report, floorplan, four-state pass | **yes** |
 | Kit update ECO (`signoff/eqm_eco.toml`), E20, recorded | `SIGNOFF PASS eqm_eco: 29 passed`, lock compared; `--release`: `SIGNOFF PASS eqm_eco: 30 passed` | scan shift, SLVT share, floorplan, four-state pass; clock report fails (`clk` register spread 117.6 ps at SS against the plan's 116.3 ps) | **no** |
 | Frozen design, R21, not recorded | `SIGNOFF PASS eqm: 29 passed`, lock and record compared | every own check passes; `clk` register spread 99.2 ps at SS | yes, by hand |
-| Kit update ECO, E21, not recorded | `SIGNOFF FAIL eqm_eco: 29 passed; failed: clocks` (port register skew 61.6 ps at FF and 59.6 ps at TT against 58.1 ps, consumer 7) | clock report passes (`clk` spread 106.5 ps at SS); the rest of `make own-checks` had not finished at this commit | **no** |
+| Kit update ECO, E21, not recorded | `SIGNOFF FAIL eqm_eco: 29 passed; failed: clocks` (port register skew 61.6 ps at FF and 59.6 ps at TT against 58.1 ps, consumer 7) | every own check passes (`clk` spread 106.5 ps at SS, `aclk` 4.4 ps behind at SS and 3.0 ps ahead at FF) | **no** |
 
 The frozen design R20 is **signed off** from a clean recorded run: the
 sign-off command passes with the lock compared, its release bars pass with
