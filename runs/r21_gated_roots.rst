@@ -201,5 +201,12 @@ capacitance took them to 61.6 ps at FF and 59.6 ps at TT, against 58.1 ps.
 The cloned roots are not on that branch. The cause is the router's layer
 choice for one non-leaf clock net, which R20's global route did not make,
 and which the tree stage's estimate (every clock wire on M5) cannot see.
-This is a new miss of a sign-off check, found by the second attempt on
-the spread; no flow change for it has been run.
+The detailed router followed those guides. Read from the routed wires of
+the final databases, the branch net carries 77.8 um on M2 and M3 in R21
+(24.4 and 53.4 um, beside 112.9 um on M4 to M6) and 1.8 um in R20. The
+block's clock layers read M4 to M7 (``getMinLayerForClock`` 4,
+``getMaxLayerForClock`` 7) in the global routing session, the net's type
+is CLOCK, and all eleven of its loads are buffers, so the router had it as
+a non-leaf clock net and still gave it the signal layers. This is a new
+miss of a sign-off check, found by the second attempt on the spread; no
+flow change for it has been run.
