@@ -210,3 +210,12 @@ is CLOCK, and all eleven of its loads are buffers, so the router had it as
 a non-leaf clock net and still gave it the signal layers. This is a new
 miss of a sign-off check, found by the second attempt on the spread; no
 flow change for it has been run.
+
+One global routing of R21's tree database (``4_cts.odb``, the stage's
+settings, no repair) was run with ``global_route -resistance_aware`` for
+comparison. It left no non-leaf clock net with more than 20 um of guides
+on M2 and M3, against four in the same routing without the option (this
+net among them, at 109 um), and 123 clock nets in all with more than
+20 um there, against 934. Its overflow and wire length were not read, and
+it was not taken on to detailed routing, so it is a candidate for the next
+attempt and not a result.
