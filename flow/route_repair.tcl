@@ -111,6 +111,21 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_route.spef
 }
+
+# A net that the splits or edits changed keeps its extraction from the
+# SPEF, which has neither the wire nor the pin of a new load, so it is
+# estimated again. In R23 the split of net3705 hung a second BUFx10 38 um
+# away on its input net, driven by an AND3x1: on the stale extraction that
+# net read 232 ps, under the repair's target, and routed it read 392.6 ps
+# at SS, over the 320 ps limit; estimated it reads 317 ps and the slew
+# repair sees it (R23 record, section 2).
+set edited_nets 0
+dict for {name pins} [net_signatures $block] {
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] eq $pins} continue
+  est::estimate_parasitic_net [get_nets $name]
+  incr edited_nets
+}
+sta::delays_invalid
 lappend figures "edited, func" [timing_figures]
 
 # ----------------------------------------------------------------------------
@@ -204,6 +219,7 @@ puts $report [format "data nets split              %d" [llength $data_split]]
 foreach entry $data_split {
   puts $report [format "  %-60s worst %.1f ps" {*}$entry]
 }
+puts $report [format "edited nets estimated again  %d" $edited_nets]
 puts $report [format "cells new, resized or moved  %d" $cells_changed]
 puts $report [format "nets changed                 %d" [llength $changed_nets]]
 puts $report [format "nets to route                %d" [unrouted_nets $block]]
