@@ -81,7 +81,10 @@ without either.
    section 8; E22 missed the limit on one such net). ``eco/kit_edits.tcl``
    then replaces the banned cells (below). Parasitics are estimated from placement and the
    extraction is read again over them, so frozen nets keep their extracted
-   values and only new or edited nets are estimated. The repair and the
+   values and only new nets are estimated; from commit c7cef1d on, every
+   net whose pins changed since routing (the splits' input nets and the
+   nets of the replaced cells) is estimated again too (flow, section 8).
+   The repair and the
    legalization with every kept cell locked are those of the frozen flow
    (flow, section 8), with margins of 25% on slew, 42 ps on setup (30 ps
    kept by the hold repair) and 8 ps on hold (``ECO_SLEW_MARGIN`` and ``ECO_HOLD_MARGIN`` in ``eco/eco.mk``),

@@ -531,6 +531,14 @@ slew at a load exceeds 320 / 1.16 = 276 ps (the plan's allowance for the
 kit update's growth, section 7.5), as a clock leaf is split. On E22's
 first pass that found this one net, and once routed its two halves read
 90.6 and 43.9 ps at their worst loads (probe E22s, R22 record, section 7).
+The split's second buffer hangs on the first buffer's input net, which
+the extraction read over the estimates still gives its routed parasitics
+without the new load: in R23 that net, driven by an ``AND3x1``, read
+232 ps in the step and 392.6 ps at SS once routed, over the limit. From
+commit c7cef1d on, every net whose pins changed since routing is
+estimated again before the repair (317 ps on that net), and the slew
+repair buffers it (probe R23p: worst data slew 255.8 ps at SS; R23
+record, sections 2 to 4).
 It then reads the shift
 SDC over the functional one, lifts the case analysis on ``scan_en``,
 ``scan_mode`` and the chain inputs, and repairs setup and hold again. Setup

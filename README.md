@@ -28,8 +28,14 @@ fixed E21's port register skew miss (R22 record, sections 1, 2 and 5).
 Commit `0c7d45d`, after the run, changes the routed repair (a data net
 over the routed slew target is split before the slew repair, the fix for
 E22's miss), so the flow at the head of the repository no longer rebuilds
-R22's and E22's databases; it has been judged only on one ECO pass (probe
-E22s, R22 record, section 7), and no clean run of it has been made.
+R22's and E22's databases. Its clean run R23 (commit `c6cd25c`) failed
+the frozen design's sign-off on data slew (392.6 ps at SS on the input
+net of one split, which the repair read on its stale extraction; R23
+record, `runs/r23_split_inputs.rst`) and was stopped before the ECO.
+Commit `c7cef1d` estimates every edited net again before the repair; on
+R23's routed database it passed sign-off's timing group with a worst
+data slew of 255.8 ps (probe R23p, same record). No clean run of it had
+ended when this was written.
 CI passed in a clean clone at commit `0c7d45d` (`.ci/run` with an empty
 `HOME`, 628 s); the commits after it change documents and records only.
 The last named release, release 1.0, is commit `c9fc6f3` (tag
