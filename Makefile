@@ -9,6 +9,7 @@ CORES  := 8
 include flow/flow.mk
 -include model/model.mk
 -include eco/eco.mk
+include tests/cases/formal/formal.mk
 include flow/views.mk
 
 .PHONY: test ci bench refmodel fourstate scanshift signoff own-checks check-scan check-slvt check-clocks check-floorplan

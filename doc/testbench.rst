@@ -330,15 +330,99 @@ The three survivors of draw 1 were applied to a copy of the RTL, and every
 output port was compared in every cycle of the twelve runs against the RTL
 as written, from random and from all-ones starts. Mutants 101 and 104 gave
 identical traces. Mutant 19 differed only in that bit of consumer 0 while
-``cons_rsp_valid[0]`` was low. A property check of the free list alone and of
-the dequeue engine alone, with the store's grant rules as assumptions,
-proved by induction that mutant 104 changes no output of the free list, that
-the registers behind the gate of mutant 101 equal their unmutated values
-whenever a chase or head write is in progress, and that the metadata of
-mutant 19 equals its unmutated value whenever ``cons_rsp_valid`` is high.
-The trace comparison and the property checks were run once, at commit
-d5eac8f, with scripts that are not part of the repository, so no make target
-rebuilds them and the checks were not seen to fail on a bad input.
+``cons_rsp_valid[0]`` was low. This trace comparison was run once, at commit
+d5eac8f, and its script is not kept.
+
+The property checks of the three survivors are kept in
+``tests/cases/formal/`` and run by ``make mutant-proofs``. Each check is a
+miter of one module as written against a copy that carries one mutant, proved
+with SymbiYosys by k-induction on smtbmc with Z3. The copy is made under the
+build folder by applying a patch from ``tests/cases/formal/mutants/`` to a
+copy of the RTL file, so ``rtl/`` is never changed. The clock gates keep the
+latch of their behavioural model, so a solver step is half a clock cycle, and
+the depth of 20 steps spans 10 cycles. The properties proved hold in every
+cycle after the first reset and are listed in the following table.
+
+=======  ==================================  ===========================================================
+Mutant   Miter                               Property proved
+=======  ==================================  ===========================================================
+104      ``free_list_miter``, free list      Every output equals that of the RTL as written.
+101      ``dequeue_load_miter``, dequeue     Every output equals that of the RTL as written, except
+         engine                              ``head_write_level`` of consumer 2 while
+                                             ``head_write_valid[2]`` is low. ``takes_tail``,
+                                             ``tail_meta``, ``head_write`` and ``chase_level`` of
+                                             consumer 2 equal their unmutated values while a chase or
+                                             head write of consumer 2 is in progress.
+19       ``dequeue_meta_miter``, dequeue     Every output equals that of the RTL as written, except
+         engine                              ``cons_rsp_producer`` and ``cons_rsp_sequence`` of
+                                             consumer 0 while ``cons_rsp_valid[0]`` is low.
+                                             ``head_meta`` of consumer 0 equals its unmutated value
+                                             while its head entry is valid.
+=======  ==================================  ===========================================================
+
+The induction is closed by asserting that every other register of the two
+copies is equal, together with two invariants of the RTL as written. The
+free list cache never holds more than four rows, and the second response
+entry of consumer 0 is valid only with its head entry. The queue table reads
+``head_write_level`` only together with ``head_write_valid``, so mutant 101
+changes no port of the block, but that last step was read from the RTL and
+is not part of the proof.
+
+The two copies start from one power-up state, which is otherwise free, and
+see a reset in the first cycle. After that ``reset`` is free and may come at
+any time for any number of cycles, and ``scan_en`` is 0. The other inputs
+are free and may change at every step, apart from the rules of
+``eqm_store``, which are assumed. A chase grant goes only to a consumer that
+requests one. The free list gets an allocation only while a row is
+available, a released row only while ``release_ready`` is high, a spill
+grant only with a spill request and no release, and a refill grant only with
+a refill request and neither a spill request nor a release. The answers of
+the queue table to a reservation are free. The response buffer assertion in
+``eqm_dequeue`` is removed from the two dequeue miters, because it holds only
+with credit invariants that they do not carry, and it is still checked in
+every bench run. The spill register assertion in ``eqm_free_list`` stays in
+its miter and is proved there.
+
+Each survivor is also run in cover mode, which must reach the state in which
+its mutant differs from the RTL as written. For mutant 104 the push that
+fills the cache meets a slot 3 that differs, for mutant 101 a chase of
+consumer 2 starts while its load registers differ, and for mutant 19 the
+first beat after a reset enters a head entry whose metadata differs. Each is
+reached at step 7.
+
+Each miter was also run on a mutant of the same module that the bench
+catches in draw 1. The proof must fail with a counterexample from the first
+reset, and a bounded run of 20 steps that keeps only the assertions on
+outputs must fail too, so that its trace shows a difference at an output of
+the module. The results are given in the following table. The bench was
+built once on each patched copy and failed the run named in the table, and
+it passed all twelve runs on each of the three survivors' patches.
+
+====  ===============================================  ===================  ======================================  =======================================
+No.   Mutant                                           Caught by            Proof                                   Outputs only
+====  ===============================================  ===================  ======================================  =======================================
+5     ``push_slot[1]`` of the free list stuck at 1     ``test=batch``       Fails at step 3 on ``take_row``         Fails at step 3 on ``take_row``
+30    ``tail_meta[8]`` of consumer 5 stuck at 1        ``test=latency``     Fails at step 1 on ``second_meta``,     Fails at step 13 on
+                                                                            loaded during the reset                 ``cons_rsp_sequence`` of consumer 5
+96    ``~head_valid`` inverted in the head load of     ``test=latency``     Fails at step 9 on ``cons_rsp_last``    Fails at step 9 on ``cons_rsp_last``
+      consumer 3                                                            and ``cons_rsp_empty``                  and ``cons_rsp_empty``
+====  ===============================================  ===================  ======================================  =======================================
+
+``make mutant-proofs`` runs the twelve jobs one after another, each on at
+most two processes, and each job stops at 900 s. It fails on any result other
+than the expected one, which includes a time-out, an undecided induction, a
+counterexample outside the miter's own assertions and a patch that does not
+apply. On top of commit 49e8e5e it passed in 166 s, of which the proofs of
+mutants 104, 101 and 19 took 1 s, 32 s and 41 s. It is not part of
+``make test``.
+
+These checks cover each module alone under the rules above, not the whole
+block, and the rules were read from ``eqm_store`` rather than proved of it.
+Each patch restates its mutant in the source as the sign-off command
+describes it, and that it equals the command's netlist change was not
+checked beyond the bench verdicts above. The proofs start both copies from
+one power-up state, so they say nothing of two copies that power up
+differently.
 
 8. Not covered
 ==============

@@ -107,7 +107,8 @@ The targets are listed against the measured results in the following table.
 The project needs the installed sign-off command `signoff`, OpenROAD, Yosys
 (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` also needs rumur (Debian package `rumur`).
+`make model` also needs rumur (Debian package `rumur`), and
+`make mutant-proofs` needs SymbiYosys and Z3.
 
 The test command, which `.ci/run` calls, is:
 
@@ -126,6 +127,7 @@ Other targets are listed in the following table.
 | `make fourstate` | Icarus four-state run, no unknown control output after reset |
 | `make scanshift` | Shift simulation through every scan chain |
 | `make model` | The two Murphi models of the linked-list protocol |
+| `make mutant-proofs` | Miter proofs of the three surviving mutants, and their failure on three caught ones |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `final` | Flow stages, each saving its database under `build/eqm/` |
 | `make views`, `make eco-views` | Hand-off views of the final layout and of the ECO: GDS, DEF, netlists with and without supplies, abstract LEF, SPEF, the SDC of each mode and a Liberty of each corner, under `views/` of the build folder |
 | `make views-read`, `make eco-views-read` | The views read back in fresh sessions and compared with flat timing |
@@ -192,15 +194,16 @@ Other targets are listed in the following table.
   section 3). Both of E20's routing passes lost most of the repair's setup
   (+41.1 to -25.5 ps, then +42.6 to +6.6 ps).
 - The sign-off mutants check passes its bars (29 of 30 and 18 of 20), and
-  its three survivors have no test at the ports. Mutants 101 (no reset in
-  the enable of consumer 2's chase load gate, `rtl/eqm_dequeue.sv` line
-  216) and 104 (cache slot 3 of bank 3 loaded on every push,
-  `rtl/eqm_free_list.sv` line 120) changed no output in property checks
-  that the repository does not hold. Mutant 19 (bit 2 of
-  the reset value of consumer 0's response metadata, `rtl/eqm_dequeue.sv`
-  line 345) shows only on `cons_rsp_sequence` while `cons_rsp_valid` is
-  low, where the Interface leaves the payload undefined (EQM Testbench,
-  section 7).
+  its three survivors have no test at the ports. The miter proofs of
+  `make mutant-proofs` show that mutant 104 (cache slot 3 of bank 3 loaded
+  on every push, `rtl/eqm_free_list.sv` line 120) changes no output of the
+  free list, and that mutant 101 (no reset in the enable of consumer 2's
+  chase load gate, `rtl/eqm_dequeue.sv` line 216) changes no output of the
+  dequeue engine but consumer 2's head write level while its valid is low.
+  Mutant 19 (bit 2 of the reset value of consumer 0's response metadata,
+  `rtl/eqm_dequeue.sv` line 345) changes `cons_rsp_sequence` only while
+  `cons_rsp_valid` is low, where the Interface leaves the payload undefined.
+  Each proof covers its module alone (EQM Testbench, section 7).
 - The Liberty gives each output one clock-to-output value, so hold at the
   level above on paths from the block's outputs is optimistic by up to
   16.2 ps at FF (R22, `runs/excerpts/r22_views_read.txt`), and only the
