@@ -7,19 +7,19 @@ eqm,bench_enqueue_rate,1
 eqm,bench_first_event_latency,5
 eqm,bench_workload_end_ns,5576.3
 eqm,bench_workload_start_ns,921.3
-eqm,cell_area_um2,8043.52
+eqm,cell_area_um2,8043.04
 eqm,core_area_um2,28868.9
 eqm,die_area_um2,29628.4
 eqm,excepted_endpoints,7284
 eqm,exceptions,7
-eqm,hold_slack_ns,0.010081
+eqm,hold_slack_ns,0.010072
 eqm,max_delays_ns,1.16257
 eqm,period_ns,1.16257
-eqm,power_mw,49.6868
-eqm,setup_slack_ns,0.024668
+eqm,power_mw,49.6862
+eqm,setup_slack_ns,0.008761
 eqm,synth_cells,45139
 eqm,timed_endpoints,43278
-eqm,wire_length_um,521802
+eqm,wire_length_um,521999
 eqm_eco,bench_batch_cycles_per_event,2
 eqm_eco,bench_cycles,5583
 eqm_eco,bench_dequeue_rate,1.001
@@ -28,16 +28,16 @@ eqm_eco,bench_enqueue_rate,1
 eqm_eco,bench_first_event_latency,5
 eqm_eco,bench_workload_end_ns,5576.3
 eqm_eco,bench_workload_start_ns,921.3
-eqm_eco,cell_area_um2,8092.35
+eqm_eco,cell_area_um2,8089.14
 eqm_eco,core_area_um2,28868.9
 eqm_eco,die_area_um2,29628.4
 eqm_eco,excepted_endpoints,7284
 eqm_eco,exceptions,7
-eqm_eco,hold_slack_ns,0.00798
+eqm_eco,hold_slack_ns,0.008388
 eqm_eco,max_delays_ns,1.16257
 eqm_eco,period_ns,1.16257
-eqm_eco,power_mw,50.0262
-eqm_eco,setup_slack_ns,0.007086
+eqm_eco,power_mw,50.025
+eqm_eco,setup_slack_ns,0.009759
 eqm_eco,synth_cells,45139
 eqm_eco,timed_endpoints,43278
-eqm_eco,wire_length_um,523917
+eqm_eco,wire_length_um,523875
