@@ -277,13 +277,15 @@ endpoints stayed within 1.1 ps of R19's under the scaled extraction.
 =============
 
 - The project's own clock report failed on E20 on the ``clk`` register
-  spread (117.6 ps at SS against the plan's 116.3 ps). E21 (106.5 ps) and
-  E22 (111.7 ps) met it, so ``signoff/pending`` no longer holds it. E21
-  failed sign-off's port register skew (R21 record, section 6), which
-  R22's resistance-aware global routing fixed (E22: 21.2 ps at FF). E22
-  fails sign-off's data slew at FF on one 64-load net that the frozen
-  design's routed repair made (326.2 ps against 320 ps; R22 record,
-  section 6). The ECO does not rebalance the trees.
+  spread (117.6 ps at SS against the plan's 116.3 ps). E21 (106.5 ps), E22
+  (111.7 ps) and E24 (111.5 ps) met it. E21 failed sign-off's port register
+  skew (R21 record, section 6), which R22's resistance-aware global routing
+  fixed (E22: 21.2 ps at FF). E22 failed sign-off's data slew at FF on one
+  64-load net that the frozen design's routed repair made (326.2 ps against
+  320 ps; R22 record, section 6), which the data net split and the
+  estimate of edited nets fixed. E24 passes sign-off, with +9.8 ps of setup,
+  +8.4 ps of hold and 241.7 ps of data slew (R24 record, section 3). The
+  ECO does not rebalance the trees.
 - Nets that the repair makes or resizes are estimated on placement and
   move by up to 86 ps of setup once routed, with or without the unchanged
   wires kept (run E15). The second pass repairs them on their extracted

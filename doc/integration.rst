@@ -16,17 +16,13 @@ SDC of each mode. The block is an L whose northeast quarter is left to the
 cluster's interrupt controller and register fabric. The SoC places two
 copies, one for each cluster of eight DSP cores.
 
-The figures in this document come from the two levels of one run. R22,
+The figures in this document come from the two levels of one run. R24,
 the frozen design, is ``make signoff SIGNOFF_ARGS=--record`` on a clean
-checkout of commit bf97e72. E22 is the kit update ECO of the same run, made
-on R22 (section 8). These notes are written for R22. It passed the sign-off
-command with the lock compared (28 checks) and its release bars with the
-recorded figures compared (29 checks), its DRC passed on three draws, and
-every one of the project's own checks passed, so the frozen design is
-signed off. E22 is not signed off. Its sign-off failed on the electrical
-check, because the data slew at FF is 326.2 ps against a limit of 320 ps
-at 9 pins of one net of 64 loads (section 9). Every other sign-off check
-and every own check of E22 passed.
+checkout of commit c7cef1d. E24 is the kit update ECO of the same run, made
+on R24 (section 8). Both levels are signed off. Each passed the sign-off
+command with the lock compared (28 checks on R24, 29 on E24) and its
+release bars with the recorded figures compared, its DRC passed on three
+draws, and every one of the project's own checks passed.
 Each figure stands in a table row, or a sentence, that names its run.
 ``make handoff-figures`` prints every figure of this document from the
 build folder of a run (section 7.1). A figure marked (est.) rests
@@ -38,15 +34,15 @@ The outline and size are listed in the following table.
 =============================  ===============================  ==========
 Quantity                       Value                            Run
 =============================  ===============================  ==========
-Bounding box                   217.728 x 136.080 um             R22, E22
-Notch corner                   (108.864, 68.040) um             R22, E22
-Macros                         4 ``fakeram_256x64``,            R22, E22
+Bounding box                   217.728 x 136.080 um             R24, E24
+Notch corner                   (108.864, 68.040) um             R24, E24
+Macros                         4 ``fakeram_256x64``,            R24, E24
                                4 ``fakeram7_256x32``,
                                4,213.4 um2
-Standard cell area             8,043.5 um2                      R22
-                               8,092.4 um2                      E22
-Placed standard cells          53,031                           R22
-                               53,755                           E22
+Standard cell area             8,043.0 um2                      R24
+                               8,089.1 um2                      E24
+Placed standard cells          53,034                           R24
+                               53,741                           E24
 =============================  ===============================  ==========
 
 2. Ports
@@ -63,22 +59,22 @@ track, its long side across the edge. The north edge carries no pin.
 ==============  ===============================================  =====  =====  ===================  ========
 Edge            Interface, in order                              Pins   Layer  Span along the edge  Run
 ==============  ===============================================  =====  =====  ===================  ========
-West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R22,E22
+West            ``prod_*``, producers 0 to 11 from south to      864    M4     y 2.364 to 133.692   R24,E24
                 north, each with valid, ready, queue and
                 descriptor
-South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R22,E22
-Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R22,E22
+South           ``cons_*``, consumers 0 to 7 from west to east   784    M5     x 3.708 to 213.996   R24,E24
+Notch, west-    ``aclk``, ``aresetn``, then the AW, W, B, AR     114    M4     y 70.092 to 91.788   R24,E24
 facing          and R channels, north from the inner corner
-Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R22,E22
+Notch, south-   ``clk``, ``rst_n``, then ``irq`` and             42     M5     x 110.892 to         R24,E24
 facing          ``doorbell_*`` core by core, east from the                     126.636
                 inner corner
-East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R22,E22
+East of the     ``scan_mode``, ``scan_en``, then ``scan_in``     34     M4     y 2.652 to 23.244    R24,E24
 south arm       and ``scan_out`` chain by chain
 ==============  ===============================================  =====  =====  ===================  ========
 
 Spans are in um from the die origin at the southwest corner. The
 west-facing notch edge lies at x = 108.864 um and the south-facing one at y
-= 68.040 um. On R22 and E22 ``clk`` sits at (110.892, 67.944) um and
+= 68.040 um. On R24 and E24 ``clk`` sits at (110.892, 67.944) um and
 ``aclk`` at (108.768, 70.092) um, both about 2 um from the inner corner.
 The kit update ECO moves no pin, which its sign-off checks against the
 frozen layout. The supply pins are given in section 5.1.
@@ -87,7 +83,7 @@ frozen layout. The supply pins are given in section 5.1.
 -----------
 
 The port budgets are listed in the following table, as the hand-off SDC
-of R22 and E22 sets them. The external delays count from the mean clock
+of R24 and E24 sets them. The external delays count from the mean clock
 arrival at the block's registers (section 3.2), with 35 ps of setup and
 8 ps of hold uncertainty and 5% on-chip variation. The time left inside is
 that at SS in the functional mode.
@@ -174,12 +170,12 @@ clocks check measures it. It is listed in the following table.
 =====  ======  ========  =========  ===========
 Run    Corner  ``clk``   ``aclk``   aclk - clk
 =====  ======  ========  =========  ===========
-R22    SS      350.3 ps  357.5 ps   +7.1 ps
-R22    TT      257.5 ps  260.9 ps   +3.4 ps
-R22    FF      204.3 ps  204.2 ps   -0.1 ps
-E22    SS      359.9 ps  362.3 ps   +2.4 ps
-E22    TT      264.1 ps  264.2 ps   +0.1 ps
-E22    FF      209.3 ps  206.6 ps   -2.7 ps
+R24    SS      350.3 ps  357.5 ps   +7.2 ps
+R24    TT      257.5 ps  260.9 ps   +3.4 ps
+R24    FF      204.3 ps  204.2 ps   -0.1 ps
+E24    SS      359.8 ps  362.2 ps   +2.5 ps
+E24    TT      264.0 ps  264.2 ps   +0.2 ps
+E24    FF      209.3 ps  206.6 ps   -2.7 ps
 =====  ======  ========  =========  ===========
 
 The port budgets count from these means. The cluster's registers at the
@@ -208,31 +204,31 @@ Run    Corner  Setup,      Hold,      Setup,      Hold,
                clk to      clk to     aclk to     aclk to
                aclk        aclk       clk         clk
 =====  ======  ==========  =========  ==========  =========
-R22    SS      530.1 ps    57.2 ps    126.9 ps    80.4 ps
-R22    TT      703.7 ps    36.1 ps    419.8 ps    46.8 ps
-R22    FF      800.1 ps    22.4 ps    576.1 ps    27.0 ps
-E22    SS      513.4 ps    62.1 ps    89.7 ps     77.1 ps
-E22    TT      693.4 ps    38.2 ps    396.6 ps    44.6 ps
-E22    FF      792.3 ps    24.5 ps    564.6 ps    25.1 ps
+R24    SS      530.0 ps    57.2 ps    126.0 ps    80.2 ps
+R24    TT      703.6 ps    36.1 ps    419.0 ps    46.7 ps
+R24    FF      800.0 ps    22.4 ps    576.0 ps    26.9 ps
+E24    SS      513.0 ps    62.3 ps    88.8 ps     76.9 ps
+E24    TT      693.1 ps    38.1 ps    395.8 ps    44.4 ps
+E24    FF      792.1 ps    24.4 ps    564.8 ps    24.9 ps
 =====  ======  ==========  =========  ==========  =========
 
 ``aclk`` may therefore arrive at most 22.4 ps after ``clk`` and at most
-27.0 ps before it on R22 (24.5 and 25.1 ps on E22), both bounds set by
-hold at FF. On R22 both binding paths run between the valid registers of
+26.9 ps before it on R24 (24.4 and 24.9 ps on E24), both bounds set by
+hold at FF. On R24 both binding paths run between the valid registers of
 the crossing, from ``response_valid`` to ``request_valid`` and from
-``request_valid`` to ``response_valid``. On E22 the first runs from the
+``request_valid`` to ``response_valid``. On E24 the first runs from the
 register file's read data to ``s_axi_rdata`` (``response_data[26]`` to
-``s_axi_rdata[26]``), and the second is the same as on R22. The slacks
+``s_axi_rdata[26]``), and the second is the same as on R24. The slacks
 include the sign-off uncertainty and derates, and were measured with
-``scripts/clock_pin_skew.tcl`` on the views of R22 and E22.
+``scripts/clock_pin_skew.tcl`` on the views of R24 and E24.
 
-On R22 the ``aclk`` tree reaches its registers 7.1 ps later than the
+On R24 the ``aclk`` tree reaches its registers 7.2 ps later than the
 ``clk`` tree at SS and 0.1 ps sooner at FF (section 3.2). A cluster that
 balanced each pin to its own insertion delay would deliver ``aclk`` 0.1 ps
-after ``clk`` at FF, within the bound of 22.4 ps. On E22 the ``aclk`` tree
-reaches its registers 2.4 ps later than the ``clk`` tree at SS and 2.7 ps
+after ``clk`` at FF, within the bound of 22.4 ps. On E24 the ``aclk`` tree
+reaches its registers 2.5 ps later than the ``clk`` tree at SS and 2.7 ps
 sooner at FF. Such a cluster would deliver ``aclk`` 2.7 ps after ``clk`` at
-FF, within the bound of 24.5 ps.
+FF, within the bound of 24.4 ps.
 
 4. Resets
 =========
@@ -289,13 +285,13 @@ following table.
 =====  =====  ======  ========  ========  ==============================  ========
 Net    Layer  Straps  Width     Pitch     Strap centres                   Run
 =====  =====  ======  ========  ========  ==============================  ========
-VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R22, E22
-VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R22, E22
-VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R22, E22
-VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R22, E22
+VDD    M9     10      1.6 um    21.6 um   x = 6.28 + 21.6 k um, k 0 to 9  R24, E24
+VSS    M9     10      1.6 um    21.6 um   x = 3.08 + 21.6 k um, k 0 to 9  R24, E24
+VDD    M8     6       1.6 um    21.6 um   y = 6.28 + 21.6 k um, k 0 to 5  R24, E24
+VSS    M8     7       1.6 um    21.6 um   y = 3.08 + 21.6 k um, k 0 to 6  R24, E24
 =====  =====  ======  ========  ========  ==============================  ========
 
-On R22 and E22 five M9 straps of each net lie over the west arm
+On R24 and E24 five M9 straps of each net lie over the west arm
 (133.938 um long) and five over the south arm (65.969 um long). The M8
 straps are 205.744 um long below the notch and 97.744 um long beside it.
 Both layers carry the supply
@@ -313,14 +309,14 @@ following table, at the TT supply of 0.7 V.
 =====  =====  ======================  ==================================================
 Run    Rail   Worst drop              Where
 =====  =====  ======================  ==================================================
-R22    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-R22    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
-E22    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
-E22    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+R24    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+R24    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
+E24    VDD    1.63%, 11.4 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 46.128)
+E24    VSS    2.07%, 14.5 mV (est.)   ``u_store.g_bank[3].u_link.u_sram`` (212.468, 45.744)
 =====  =====  ======================  ==================================================
 
 The limit of 3% per rail is shared between the block and the cluster,
-because their drops add. On R22 and E22 the block leaves 1.37% (9.6 mV)
+because their drops add. On R24 and E24 the block leaves 1.37% (9.6 mV)
 on VDD and 0.93% (6.5 mV) on VSS for the cluster's grid up to the M9
 straps (est.).
 That holds only if the cluster feeds every strap. A grid that reaches fewer
@@ -332,7 +328,7 @@ not analysed.
 
 Sign-off takes the power of the final netlist, with its extracted
 parasitics, on the testbench's sustained workload (``test=workload``,
-6,484.6 ns on R22 and E22) in the functional mode at TT, with ``clk`` at
+6,484.6 ns on R24 and E24) in the functional mode at TT, with ``clk`` at
 the signed-off period. The activity comes from a simulation without cell
 delays, so glitch power is not counted. The power is listed in the
 following table.
@@ -340,8 +336,8 @@ following table.
 =====  ================  ==========  =========  =======  ================
 Run    Total             Clock tree  Registers  Logic    SRAMs
 =====  ================  ==========  =========  =======  ================
-R22    49.69 mW (est.)   3.48 mW     2.14 mW    4.38 mW  39.69 mW (est.)
-E22    50.03 mW (est.)   3.57 mW     2.15 mW    4.61 mW  39.69 mW (est.)
+R24    49.69 mW (est.)   3.48 mW     2.14 mW    4.38 mW  39.69 mW (est.)
+E24    50.03 mW (est.)   3.57 mW     2.15 mW    4.61 mW  39.69 mW (est.)
 =====  ================  ==========  =========  =======  ================
 
 For each SRAM, sign-off adds the specification's figure for analysis to
@@ -351,13 +347,13 @@ listed in the following table.
 =====  ===================  ======  ========================  ========  ==============
 Run    Macro                Count   Liberty                   Added     Each
 =====  ===================  ======  ========================  ========  ==============
-R22    ``fakeram_256x64``   4       2.463 to 2.466 mW (est.)  3.0 mW    5.47 mW (est.)
-R22    ``fakeram7_256x32``  4       2.454 to 2.457 mW (est.)  2.0 mW    4.46 mW (est.)
-E22    ``fakeram_256x64``   4       2.465 to 2.468 mW (est.)  3.0 mW    5.47 mW (est.)
-E22    ``fakeram7_256x32``  4       2.454 to 2.458 mW (est.)  2.0 mW    4.46 mW (est.)
+R24    ``fakeram_256x64``   4       2.463 to 2.466 mW (est.)  3.0 mW    5.47 mW (est.)
+R24    ``fakeram7_256x32``  4       2.454 to 2.457 mW (est.)  2.0 mW    4.46 mW (est.)
+E24    ``fakeram_256x64``   4       2.465 to 2.468 mW (est.)  3.0 mW    5.47 mW (est.)
+E24    ``fakeram7_256x32``  4       2.454 to 2.458 mW (est.)  2.0 mW    4.46 mW (est.)
 =====  ===================  ======  ========================  ========  ==============
 
-The SRAMs take 80% of the total on R22 and 79% on E22, so the total and the
+The SRAMs take 80% of the total on R24 and 79% on E24, so the total and the
 static drop are estimates as well. Whether the added figure already covers
 what the Liberty gives was not checked, so the SRAM power may be counted
 high.
@@ -370,14 +366,14 @@ Every flop is an ``SDFH`` scan flop, stitched into 16 chains from
 so no chain changes clock and no lockup latch is needed. The ``SDFH`` cell
 has only an inverted output, so each flop inverts the data, and a chain of
 odd parity returns its pattern inverted. The chains of the final netlists
-of R22 and E22, which are the same, are listed in the following table.
+of R24 and E24, which are the same, are listed in the following table.
 
 ====================  =======  =======  ======  ========
 Chains                Clock    Flops    Parity  Run
 ====================  =======  =======  ======  ========
-0 to 6, 8 to 13       clk      658      0       R22, E22
-7, 14                 clk      659      1       R22, E22
-15                    aclk     55       1       R22, E22
+0 to 6, 8 to 13       clk      658      0       R24, E24
+7, 14                 clk      659      1       R24, E24
+15                    aclk     55       1       R24, E24
 ====================  =======  =======  ======  ========
 
 The inputs take the values of the following table in the scan_shift mode.
@@ -393,19 +389,19 @@ Port                    Shift
 ``scan_in[15:0]``       Chain data, 2.5 ns budget (section 2.2)
 ======================  ==================================================
 
-A load takes 659 cycles on R22 and E22, 6.59 us at 100 MHz. In function
+A load takes 659 cycles on R24 and E24, 6.59 us at 100 MHz. In function
 ``scan_mode`` and ``scan_en`` must be held at 0, ``scan_in`` is ignored and
 ``scan_out`` is unobserved. ``scripts/scan_shift.sh`` traces the chains
 from the final netlist and simulates a shift of 1,382 cycles through every
-one of them. It passed on R22 and on E22 (9,927 flops). Shift timing is
+one of them. It passed on R24 and on E24 (9,927 flops). Shift timing is
 judged by sign-off in the scan_shift mode, as listed in the following
 table.
 
 =====  ==========  =========  =========
 Run    Setup, SS   Hold, SS   Hold, FF
 =====  ==========  =========  =========
-R22    +46.7 ps    +19.1 ps   +10.1 ps
-E22    +31.5 ps    +9.3 ps    +8.0 ps
+R24    +46.8 ps    +19.4 ps   +10.1 ps
+E24    +30.6 ps    +8.4 ps    +8.4 ps
 =====  ==========  =========  =========
 
 On both levels the worst setup path starts at ``rst_n`` and the worst hold
@@ -444,9 +440,9 @@ in ``BUILD_FOLDER`` and the names of its two levels in ``RUN`` and
 level at each corner (section 3.3), and writes the ECO's views under
 ``build/handoff`` when the run kept none.
 
-The views of R22 took 12.3 min of tool time in its run. The run keeps no
-views of the ECO, so ``make handoff-figures`` wrote those of E22 from its
-final database under ``build/handoff`` after the run, in 9.7 min of tool
+The views of R24 took 5.7 min of tool time in its run. The run keeps no
+views of the ECO, so ``make handoff-figures`` wrote those of E24 from its
+final database under ``build/handoff`` after the run, in 10.7 min of tool
 time.
 
 7.2 Files
@@ -481,7 +477,7 @@ File                               Content
 
 Sign-off extracts SS, TT and FF with one set of rules, the kit's for the
 frozen design and the derived rules for the ECO, so one SPEF serves all
-three corners. The SPEF of R22 and that of E22 equal sign-off's own
+three corners. The SPEF of R24 and that of E24 equal sign-off's own
 extractions at SS, TT and FF.
 
 7.3 Constraints
@@ -535,26 +531,26 @@ which also serves hold. Hold at the level above on paths from the block's
 outputs is therefore optimistic by the gap to the earliest arrival, unless
 it is timed flat with ``eqm.v`` and ``eqm.spef``. The read-back measures
 that gap (section 7.5). Over every output it is largest at
-``s_axi_awready``, 16.2 ps at FF and 32.1 ps at SS on both R22 and E22.
+``s_axi_awready``, 16.2 ps at FF and 32.1 ps at SS on both R24 and E24.
 
 The insertion delays of the model are the earliest and latest arrivals at
 the clock pins of the block's registers and SRAMs, for a rising edge and
-without derates. They are listed in the following table in ps. On R22
-and E22 every SRAM clock pin arrives later than the earliest ``clk``
-register (at SS, 316.0 ps or later against 297.8 ps on R22, and 324.4 ps
-or later against 305.9 ps on E22, in the project's clock report), so no
+without derates. They are listed in the following table in ps. On R24
+and E24 every SRAM clock pin arrives later than the earliest ``clk``
+register (at SS, 315.9 ps or later against 297.7 ps on R24, and 324.2 ps
+or later against 305.7 ps on E24, in the project's clock report), so no
 figure of the table rests on the typical-only fakeram views. The mean from which the budgets count, with
 5% derates, is given in section 3.2.
 
 =====  ======  =======  =======  ========  ========
 Run    Corner  clk min  clk max  aclk min  aclk max
 =====  ======  =======  =======  ========  ========
-R22    SS      275.9    392.2    342.5     361.5
-R22    TT      202.2    286.7    252.5     263.1
-R22    FF      160.4    230.6    198.1     205.6
-E22    SS      282.9    404.1    344.8     366.8
-E22    TT      208.1    294.7    255.3     266.7
-E22    FF      164.7    236.7    200.4     208.2
+R24    SS      275.8    392.2    342.5     361.5
+R24    TT      202.2    286.6    252.5     263.1
+R24    FF      160.3    230.7    198.1     205.6
+E24    SS      282.8    403.8    344.8     366.8
+E24    TT      207.8    294.5    255.2     266.7
+E24    FF      164.5    237.0    200.4     208.2
 =====  ======  =======  =======  ========  ========
 
 Every port is registered at a flop, so no arc of the model passes through
@@ -570,7 +566,7 @@ obstructions, links, and reads the arcs of 14 ports.
 ``scripts/read_views_flat.tcl`` times ``eqm.v`` with ``eqm.spef`` and each
 mode's SDC in sta at the same corner. It computes the same arcs flat and
 the worst slack with the sign-off drivers and loads. It was run at SS, TT
-and FF on the views of R22 and of E22, after the run in its clean clone.
+and FF on the views of R24 and of E24, after the run in its clean clone.
 On both levels the setup and hold arcs of the Liberty equalled the flat
 ones to 0.1 ps, and clock-to-output was 0.2 to 0.7 ps early. The worst
 flat slacks are listed against sign-off's in the following table.
@@ -578,17 +574,20 @@ flat slacks are listed against sign-off's in the following table.
 =====  ==========================  =========  =========
 Run    Slack                       Flat       Sign-off
 =====  ==========================  =========  =========
-R22    Setup, ``func``, SS         +24.67 ps  +24.7 ps
-R22    Setup, ``scan_shift``, SS   +46.72 ps  +46.7 ps
-R22    Hold, both modes, SS        +19.13 ps  +19.1 ps
-R22    Hold, both modes, FF        +10.08 ps  +10.1 ps
-E22    Setup, ``func``, SS         +7.09 ps   +7.1 ps
-E22    Setup, ``scan_shift``, SS   +31.43 ps  +31.5 ps
-E22    Hold, both modes, SS        +9.31 ps   +9.3 ps
-E22    Hold, both modes, FF        +7.98 ps   +8.0 ps
+R24    Setup, ``func``, SS         +8.76 ps   +8.8 ps
+R24    Setup, ``scan_shift``, SS   +46.23 ps  +46.8 ps
+R24    Hold, both modes, SS        +19.38 ps  +19.4 ps
+R24    Hold, both modes, FF        +10.07 ps  +10.1 ps
+E24    Setup, ``func``, SS         +9.76 ps   +9.8 ps
+E24    Setup, ``scan_shift``, SS   +32.24 ps  +30.6 ps
+E24    Hold, both modes, SS        +8.39 ps   +8.4 ps
+E24    Hold, both modes, FF        +8.42 ps   +8.4 ps
 =====  ==========================  =========  =========
 
-On both levels the worst scan_shift setup path starts at ``rst_n``.
+On both levels the worst scan_shift setup path starts at ``rst_n``, and
+there the flat figure differs from sign-off's by 0.5 ps on R24 and 1.6 ps
+on E24, where every other figure agrees to 0.05 ps. The cause of that
+difference was not investigated.
 
 8. Kit update ECO
 =================
@@ -597,88 +596,74 @@ After sign-off the kit bans SLVT sequential cells and every AOI or OAI cell
 with four logic inputs, and raises the unit wire capacitance of M1 to M7 by
 12%. The ECO absorbs both on the frozen routed database, and its views are
 built with ``make eco-views`` under the derived extraction rules (section
-7.1). The kit update ECO document gives the steps. What the ECO of run E22
-changed on R22 is listed in the following table.
+7.1). The kit update ECO document gives the steps. What the ECO of run E24
+changed on R24 is listed in the following table.
 
 ====================================  ===========================================  ========
 Change                                Extent                                       Run
 ====================================  ===========================================  ========
-Banned cells replaced                 591 four-input AOI and OAI cells, each       E22
+Banned cells replaced                 591 four-input AOI and OAI cells, each       E24
                                       by its AO or OA twin and an inverter in
                                       place (560 ``OAI22x1``, 23 ``AOI211x1``
-                                      and 8 ``AOI22x1``). R22 held no SLVT
+                                      and 8 ``AOI22x1``). R24 held no SLVT
                                       sequential cell.
-Timing repair                         1,315 cells new, resized or moved and        E22
-                                      2,873 nets changed, then 46 cells and
-                                      108 nets in a second pass on the
+Timing repair                         1,304 cells new, resized or moved and        E24
+                                      2,854 nets changed, then 17 cells and
+                                      33 nets in a second pass on the
                                       extraction of the first pass's routes,
-                                      then 13 threshold swaps after routing
-Routing                               2,873 nets routed again after the first      E22
-                                      pass and 108 after the second, each in
+                                      then 6 threshold swaps after routing
+Routing                               2,854 nets routed again after the first      E24
+                                      pass and 33 after the second, each in
                                       one round, with every other wire kept and
                                       no marker left
-Kept standard cells in place          99.96% (24 of 55,725 moved)                  E22
-Macros, pins, outline                 Unchanged                                    E22
+Kept standard cells in place          99.99% (8 of 55,728 moved)                   E24
+Macros, pins, outline                 Unchanged                                    E24
 ====================================  ===========================================  ========
 
 Neither routing pass stopped on a pin without an access point
-(DRT-1231). Routing took most of the setup that each repair had gained,
-from +42.5 to -27.6 ps in the first pass and from +42.1 to -32.3 ps in the
-second, and the threshold swaps after routing then gave +7.1 ps.
+(DRT-1231). Routing the first pass took setup from +42.8 to -39.1 ps, the
+second pass left -38.5 ps after fill, and the threshold swaps after routing
+then gave +9.8 ps.
 
 For the cluster the ECO changes the netlist, the SPEF, the GDS and the
 timing models, but not the abstract's pins or outline. Its figures are
-given by the E22 rows of each table. E22 has +7.1 ps of setup at SS and
-+8.0 ps of hold at FF, against +24.7 ps and +10.1 ps on R22. It fails
-sign-off on the data slew at FF, which is 326.2 ps against 320 ps at 9
-pins of one net, where R22 reads 309.6 ps at the same pin (section 9). The kit update's
-wire capacitance widened the register spread of ``clk`` at SS from 106.6
-to 111.7 ps, within the plan's 116.3 ps, and the port registers of ``clk``
-sit at most 40.1 ps from the mean at SS and 21.2 ps at FF, within 58.1 ps.
-The balance of ``aclk`` against ``clk`` passes on E22 (section 3.2).
+given by the E24 rows of each table. E24 has +9.8 ps of setup at SS and
++8.4 ps of hold at FF, against +8.8 ps and +10.1 ps on R24, and its worst
+data slew is 241.7 ps at SS against 320 ps (R24: 255.8 ps). The kit
+update's wire capacitance widened the register spread of ``clk`` at SS
+from 106.7 to 111.5 ps, within the plan's 116.3 ps, and the port registers
+of ``clk`` sit at most 40.3 ps from the mean at SS and 21.3 ps at FF,
+within 58.1 ps. The balance of ``aclk`` against ``clk`` passes on E24
+(section 3.2).
 
 9. Open items
 =============
 
 The following items are open for integration.
 
-1. Only the frozen level is signed off. R22 passes the sign-off command,
-   its release bars and every one of the project's own checks. In its
-   clock report the ``aclk`` mean arrives 7.2 ps after the ``clk`` mean at
-   SS and 0.1 ps before it at FF, against the plan's 10 ps, and the
-   register spread is 106.6 ps at SS against the plan's 116.3 ps. The kit
-   update ECO E22 is not signed off, because sign-off's data slew check
-   fails at FF. The ``A2`` inputs of 9 ``AO221x1`` gates on ``net9726``
-   read up to 326.2 ps against 320 ps, in both modes. That net has 64
-   loads, which one ``BUFx16f`` drives over 137 um of wire, about 52 um of
-   it on M2 and 66 um on M3. R22's routed repair inserted the buffer and
-   judged the new net on the placement estimate, 110.8 ps at FF at the
-   worst pin. Routed, the pin reads 309.6 ps on R22 and 326.2 ps under
-   the kit update's wire capacitance, and the ECO's repair left the net
-   as it was. The plan leaves room for the kit update only below a routed
-   slew of 276 ps in the frozen design. The fix, from commit 0c7d45d on,
-   splits the loads of a buffer-driven net whose routed slew exceeds that
-   target by location, in the routed repair of the frozen flow and of the
-   ECO. On one probe of the ECO's first pass it split this net alone and
-   its loads read at most 90.6 ps once routed (probe E22s); no clean run
-   of it has been made, so R22 and E22 remain the layouts that these notes
-   describe. Every other sign-off check and every own check passes on E22,
-   with the ``clk`` port registers at most 21.2 ps from the mean at FF and
-   a ``clk`` register spread of 111.7 ps at SS. The ``aclk`` mean arrives
-   2.4 ps after the ``clk`` mean at SS and 2.7 ps before it at FF.
-2. The plan's setup margin of +30 ps after routing is missed. R22 has
-   +24.7 ps and E22 +7.1 ps in the functional mode at SS. The worst path
-   of R22 runs from ``enq_queue[0]`` to the enable of queue 39's head
-   clock gate, and that of E22 from ``enq_queue[0]`` to the enable of
-   queue 9's head clock gate. The hold margin of +8 ps is met, with
-   +10.1 ps on R22 and +8.0 ps on E22 at FF.
+1. Both levels are signed off. R24 and E24 pass the sign-off command,
+   their release bars and every one of the project's own checks. In the
+   clock report of R24 the ``aclk`` mean arrives 7.2 ps after the ``clk``
+   mean at SS and 0.1 ps before it at FF, against the plan's 10 ps, and
+   the register spread is 106.7 ps at SS against the plan's 116.3 ps. On
+   E24 the ``aclk`` mean arrives 2.5 ps after the ``clk`` mean at SS and
+   2.7 ps before it at FF, and the spread is 111.5 ps.
+2. The plan's setup margin of +30 ps after routing is missed. R24 has
+   +8.8 ps and E24 +9.8 ps in the functional mode at SS. The worst path
+   of R24 runs from ``enq_queue[3]`` to the enable of queue 39's head
+   clock gate, through a select net that the routed repair lengthened when
+   it split one of its loads. The hold margin of +8 ps is met, with
+   +10.1 ps on R24 and +8.4 ps on E24 at FF.
 3. The plan asks for every SRAM clock pin ahead of the registers that drive
    it. This holds at SS on both levels in the project's clock report. On
-   R22 the descriptor SRAMs take their clock at 316.0 to 331.0 ps and the
-   link SRAMs at 334.2 to 340.9 ps, against the ``clk`` mean of 350.3 ps.
-   On E22 they take it at 324.4 to 339.7 ps and 345.5 to 352.1 ps, against
-   359.8 ps. No worst hold path of either level ends at an SRAM, but every
-   path that touches one is an estimate (item 4).
+   R24 the descriptor SRAMs take their clock at 315.9 to 330.9 ps and the
+   link SRAMs at 334.1 to 340.9 ps, against the ``clk`` mean of 350.2 ps.
+   On E24 they take it at 324.2 to 339.6 ps and 345.2 to 351.9 ps, against
+   359.7 ps. No worst hold path of sign-off's reports ends at an SRAM, but
+   the flat read-back of R24 at FF finds a path into a link SRAM's write
+   data (``u_store.g_bank[2].u_link.u_sram/wd_in[17]``) at the same
+   +10.07 ps as the worst flop path, and every path that touches an SRAM
+   is an estimate (item 4).
 4. The fakerams have typical-only timing views and no layout, so their
    timing is derated by 10% at every corner, every path that touches them
    is an estimate, and their cells in the GDS are empty. Power and static
@@ -688,23 +673,23 @@ The following items are open for integration.
    together.
 6. The Liberty gives each output one clock-to-output arc, so hold at the
    level above on paths from the block's outputs is optimistic by up to
-   16.2 ps at FF on R22 and on E22 (section 7.4). Only the ``func`` mode
+   16.2 ps at FF on R24 and on E24 (section 7.4). Only the ``func`` mode
    has a Liberty.
 7. The skew between the clock pins (section 3.3) was measured on the views
-   of R22 and E22 only, with the block's own drivers and loads.
+   of R24 and E24 only, with the block's own drivers and loads.
 8. ``eqm_pg.v`` has not been through LVS at a level above. Sign-off traced
    the GDS's metal to the cell pins, with no device extraction (the kit has
    no LVS deck) and the fakerams as black boxes. The sign-off DRC deck ran
    on 62 of the die's 308 windows in each draw. Each level had three draws (the
    default and seeds 2 and 3), and each draw passed with no judged marker.
-   Their other markers, 50,458 to 52,955 on R22 and 50,981 to 53,394 on
-   E22, lie in rules that stock blocks break too, and are not judged. The release bars of the sign-off command
-   (``signoff run --release``) pass on R22. On E22 they fail on the same
-   data slew check as its sign-off (item 1).
+   Their other markers, 50,472 to 52,945 on R24 and 50,975 to 53,274 on
+   E24, lie in rules that stock blocks break too, and are not judged. The
+   release bars of the sign-off command (``signoff run --release``) pass on
+   R24 and on E24.
 9. The input driver, the output load, the functional ``scan_out`` budget
    and the scan_shift budgets are the block's own choice (section 2.2).
 10. No test patterns were generated, and capture was not simulated.
-11. The views of E22 were written by ``make handoff-figures`` under
+11. The views of E24 were written by ``make handoff-figures`` under
     ``build/handoff`` after the run, which keeps none for the ECO. They
     were built once and read back once (section 7.5), and no second build
     was compared with them.

@@ -358,6 +358,7 @@ Routed repair to routing of its changes     -11.3 ps    -1.2 ps     R19, 352 net
 Same, with the 42 ps aim                    -29.8 ps    -0.6 ps     R20, 410 nets routed again
 Same, guides from a full global route       -14.9 ps    -1.4 ps     R21, 416 nets routed again
 Same, resistance-aware global routing       -18.4 ps    +0.1 ps     R22, 298 nets routed again
+Same, with the data net split               -33.6 ps    +0.1 ps     R24, 305 nets routed again
 ==========================================  ==========  ==========  ===========================
 
 The flow therefore repairs setup with a margin of 40 ps after the clock tree
@@ -370,7 +371,9 @@ In R20 that repair reached +42.4 ps and routing took 29.8 ps of it, on the
 enable paths of the queue table's head clock gates, so the margin after
 routing is still missed there. In R21, whose routed repair took its guides
 from a global route of the whole design, routing took 14.9 ps and left
-+28.0 ps. Hold is repaired with 10 ps after the tree and after global routing
++28.0 ps. In R24 the data net split lengthened the select net of the
+worst path, and routing took 33.6 ps and left +8.8 ps (R24 record,
+section 2). Hold is repaired with 10 ps after the tree and after global routing
 and again on the routed extraction, which covers the kit update's 7.5 ps.
 Hold at the global route says little about the routed hold, because the
 routed clock wires move it by up to 34 ps, so the routed repair carries it.
@@ -385,7 +388,10 @@ repair after routing, in the frozen design or in the ECO. The repair after
 routing still repairs slew with a 25% margin, splits any clock leaf with
 a pin over 57 ps at TT, and, from commit 0c7d45d on, splits any buffer-driven data net
 whose routed slew exceeds 320 / 1.16 = 276 ps, which the repair's
-placement estimate can miss (R22: 110.8 ps estimated, 309.6 ps routed).
+placement estimate can miss (R22: 110.8 ps estimated, 309.6 ps routed),
+and from commit c7cef1d on it estimates every net that a split or edit
+changed before the repair (R23: 232 ps read on the stale extraction,
+392.6 ps routed).
 
 8. Sign-off
 ===========

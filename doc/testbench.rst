@@ -224,7 +224,7 @@ more than one way.
 ==========
 
 The measured figures are listed in the following table, from the bench
-check of run R22's sign-off (``signoff run signoff/eqm.toml``), which runs
+check of run R24's sign-off (``signoff run signoff/eqm.toml``), which runs
 the bench on the RTL of ``rtl/files.txt``.
 
 ===========================  ========  ========  ================

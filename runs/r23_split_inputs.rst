@@ -52,7 +52,8 @@ ahead at FF). Setup came out at +11.8 ps in ``func`` at SS (R22:
 +24.7 ps) and hold at +10.1 ps at FF (R22: +10.1 ps); the worst setup
 path is again an enqueue queue select (``enq_queue[3]``) into queue 39's
 head clock gate enable (``runs/excerpts/r23_worst_paths.txt``). The run
-recorded its figures in ``runs/signoff.csv``. It was stopped when
+wrote its figures to ``runs/signoff.csv`` of its clone, which was not
+committed, since R24 replaced it. It was stopped when
 ``make signoff`` reached the ECO, since a frozen design that fails
 sign-off gives the kit update no start; there is no E23.
 

@@ -137,3 +137,67 @@ Static IR drop, worst rail                  2.07%                   2.07%
 
 The data slew class is closed at both levels: the worst pin of E24 reads
 241.7 ps at SS (``_46926_/A2``) and 238.3 ps at FF, against 320 ps.
+
+``scripts/touched.py`` found 2,039 of 57,034 cells and 3,254 of 54,307
+nets changed against R24. ``scripts/untouched_paths.tcl`` timed every
+endpoint of E24 and of R24 under the scaled extraction
+(``eco/5_3_route.spef``); an endpoint counts as untouched when neither
+worst path has a pin on a changed cell or net, and the near endpoints are
+those within 50 ps of failing in R24 (``runs/excerpts/e24_untouched.txt``).
+
+====================================  ==========  ==========  ==========
+Figure, ``func``                      Setup, SS   Hold, SS    Hold, FF
+====================================  ==========  ==========  ==========
+Endpoints, untouched                  17,411      19,164      19,208
+Worst untouched, E24                  +45.6 ps    +8.4 ps     +8.5 ps
+Worst of the same endpoints, R24      +48.4 ps    +12.1 ps    +8.9 ps
+Near endpoints                        6           4,119       12,428
+Moves of the near endpoints           -2.8 to     -4.2 to     -9.1 to
+                                      +45.4 ps    +3.4 ps     +6.1 ps
+====================================  ==========  ==========  ==========
+
+In ``scan_shift`` the worst untouched hold reads +39.2 ps at SS (R24:
++39.2 ps) and +13.0 ps at FF (R24: +12.9 ps).
+
+4. Release bars, DRC draws and views
+====================================
+
+Each level's release bars were run on the run's build folder, each with
+its own ``--out``: ``signoff run signoff/eqm.toml --release`` passed
+(``SIGNOFF PASS eqm: 29 passed``, the record check comparing R24's
+recorded figures, ``runs/excerpts/r24_release.txt``), and
+``signoff run signoff/eqm_eco.toml --release`` passed too
+(``SIGNOFF PASS eqm_eco: 30 passed``, the record check comparing E24's
+recorded figures, ``runs/excerpts/e24_release.txt``).
+
+The DRC deck samples 62 of the die's 308 windows a run. Besides the
+default draw, ``--seed 2`` and ``--seed 3`` were drawn at each level, each
+with its own ``--out`` (``runs/excerpts/r24_drc_draws.txt``,
+``runs/excerpts/e24_drc_draws.txt``).
+
+=======  =======  ==============  ==============  ==============  ==============
+Draw     Windows  R24 judged      R24 stock       E24 judged      E24 stock
+=======  =======  ==============  ==============  ==============  ==============
+Default  62       0               50,472          0               50,975
+Seed 2   62       0               52,945          0               53,274
+Seed 3   62       0               52,182          0               52,817
+=======  =======  ==============  ==============  ==============  ==============
+
+R24's views, written by the run, were read back in fresh sessions
+(``make views-read``, ``runs/excerpts/r24_views_read.txt``). The flat
+read-back gave sign-off's worst slacks within 0.1 ps (``func`` at SS:
+setup +8.76 ps, hold +19.38 ps) except the ``scan_shift`` setup at SS,
++46.23 ps flat against sign-off's +46.8 ps, on a path from ``rst_n``.
+E24's views were written after the run by ``make handoff-figures`` and
+read back by ``make eco-views-read`` (``runs/excerpts/e24_views_read.txt``:
+``func`` at SS, setup +9.76 ps, hold +8.39 ps; ``scan_shift`` setup at SS
++32.24 ps flat against sign-off's +30.6 ps).
+
+5. What was not run or stays open
+=================================
+
+The flow at commit c7cef1d is the released flow, and nothing in it changed
+after R24. The split of section 2 that would keep the setup margin, and
+the unrouting of split wires against DRT-1231 (R22 record, section 3),
+were not applied. The views of E24 were built once, after the run, and no
+second build was compared with them.
