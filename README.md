@@ -30,10 +30,12 @@ net that a split or edit changed (commit `c7cef1d`), which closed the
 data slew miss of E22 and that of R23 (R23 record,
 `runs/r23_split_inputs.rst`).
 
-Release 1.1 is the commit tagged `release-1.1`, the first release with
-both levels signed off. Its figures come from R24 and E24 (commit
+Release 1.1 is commit `96b7303` (tag `release-1.1`), the first release
+with both levels signed off. Its figures come from R24 and E24 (commit
 `c7cef1d`), and the commits between the two change documents, records and
-the mutant proofs only. Release 1.0
+the mutant proofs only. CI passed in a clean clone at `96b7303` (`.ci/run`
+with an empty `HOME`, 749 s); the commits after it change the README only.
+Release 1.0
 (commit `c9fc6f3`, tag `release-1.0`) was built on R19 and E19, which were
 not signed off.
 
