@@ -101,7 +101,8 @@ A producer posts one event per handshake on ``prod_valid`` and
 ``prod_ready``. The event carries its descriptor and queue number. Each
 producer port has a two-entry input buffer, and ``prod_ready`` is high while
 that buffer has room. The twelve buffers are served by a round-robin
-arbiter at one event per cycle over the block.
+arbiter at one event per cycle over the block. While a store entry is free,
+an event handed over is served after at most 23 other events.
 
 Each accepted event to a valid queue is stamped with the producer number
 (0 to 11) and the producer's sequence number. The sequence number is an 18-bit
@@ -121,10 +122,12 @@ order exists between queues.
 --------------
 
 An event takes one store entry from the cycle it is served until the chase
-reads it out for a response beat. While no entry is free, the arbiter serves
+reads it out for a response beat. The chase reads at most one event ahead
+of the beat at the port. While no entry is free, the arbiter serves
 no producer, the input buffers fill, and each producer can hand over at most
 two further events, which wait in its buffer until entries are freed. The
-order in which the waiting producers are then served is free. No event is
+order in which the waiting producers are then served is free, but each
+waiting producer is served within 12 freed entries. No event is
 ever dropped for want of space. All 1,024 entries can hold events.
 
 3.4 Invalid queue
@@ -174,9 +177,11 @@ The events of a request are reserved from its queue in one step, a few
 cycles after the request handshake. An event is available to a reservation
 once its enqueue has reached the queue table, and stops being available once
 a reservation takes it. An event whose producer handshake comes at least 8
-cycles before a request handshake is available to that request, provided
-that no other request on its queue is in progress. For events posted closer
-to the request the outcome is free: each is either in this response or left
+cycles before a request handshake, or 32 cycles while events of other
+producers wait at the arbiter, is available to that request, provided that a
+store entry was free from its handshake until it was served and that no
+other request on its queue is in progress. For events posted closer to the
+request the outcome is free: each is either in this response or left
 for a later one, and the order of section 3.2 still holds.
 
 4.4 Throughput and latency
@@ -198,10 +203,27 @@ The sustained workload has all twelve producers posting to queues spread
 over all cores, with offered load above one event per cycle, and all eight
 consumers requesting eight events whenever they can, with ``cons_rsp_ready``
 high. The two latencies hold without contention: the producer or consumer is
-the only active one, and the queue is empty before the event, or holds
-events before the request. The batch interval holds with ``cons_rsp_ready``
-high, also while producers post to other queues, and is measured as the
-cycles from the first to the last beat of a response divided by ``k`` - 1.
+the only active one from 32 cycles before its handshake to 6 cycles after
+it, a store entry is free, and the queue is empty before the event, or holds
+events before the request. An empty response also comes within 6 cycles
+without contention.
+
+Under contention the two latencies grow by the cycles that the event or the
+request waits. An event waits at the arbiter one cycle for each event served
+before it (section 3.1) and for each cycle in which no entry can be given
+out. A request waits at the scheduler one cycle for each request of another
+consumer taken before it, at most 7, since the scheduler is round robin. Its
+first read then waits at its bank one cycle for each read of another
+consumer granted before it, at most 7 in a row, since each bank's arbiter is
+round robin, and for each cycle in which the bank's SRAMs take a write whose
+buffer is full or its free list holds a row that it cannot store.
+
+The batch interval holds while no other consumer has a response in
+progress, with ``cons_rsp_ready`` high, also while producers post to other
+queues, and is measured as the cycles from the first to the last beat of a
+response divided by ``k`` - 1. The chases of several consumers share each
+bank's one read per cycle, and while they do the dequeue rate applies, not
+the batch interval.
 
 5. Doorbells and interrupts
 ===========================
@@ -241,7 +263,9 @@ number, so it sets no watermark bit.
 ``irq[c]`` is high while any bit of ``PENDING[c] & IRQ_ENABLE[c]`` is set.
 It rises at most one cycle after the pending bit is set, which is also the
 cycle of the doorbell or one cycle after it. Pending bits are set whatever
-the enables are, and are cleared only by writing 1 to them through AXI. A
+the enables are, and are cleared only by writing 1 to them through AXI.
+``irq`` follows a write of ``IRQ_ENABLE`` or a clear of ``PENDING`` by the
+cycle in which that write's response is valid. A
 bit that is set by the hardware in the same cycle as it is cleared stays set.
 A doorbell that comes while a response to the same core is in progress is
 not lost, because its pending bit stays set until software clears it.
@@ -255,7 +279,8 @@ not lost, because its pending bit stays set until software clears it.
 The slave serves one access at a time. A write is accepted only with its
 address and data together: ``s_axi_awready`` and ``s_axi_wready`` are high in
 the same ``aclk`` cycle, and only when both valids are high. When a read and
-a write are both waiting, the write is served first. Address bits [1:0] are
+a write are both waiting, the write is served first. A write is waiting once
+both its valids are high. Address bits [1:0] are
 ignored, and a byte lane whose strobe is 0 is not written. ``s_axi_awprot``
 and ``s_axi_arprot`` are ignored. Every access completes within 16 ``aclk``
 cycles of its address handshake, counted while the response ready is high.
@@ -314,6 +339,9 @@ not written. Offsets 0x10C + 16c are not in the map.
 8. Resets
 =========
 
+Reset times count rising edges of the pin's clock from the first edge that
+samples its new level, which is cycle 0 as in section 1.
+
 8.1 Core reset
 --------------
 
@@ -360,7 +388,9 @@ within 3 ``aclk`` cycles of its falling edge and is released within 3
 No port accepts a transfer while the logic behind it is in reset. The AXI
 slave accepts an access only when neither domain is in reset. After both
 resets are released, the first handshake on each port is served normally,
-whatever cycle it comes in.
+whatever cycle it comes in. The AXI ready outputs rise for a waiting access
+within 4 cycles of the rising edge of ``rst_n`` and within 3 ``aclk`` cycles
+of that of ``aresetn``.
 
 9. Requests that meet
 =====================
@@ -379,7 +409,7 @@ A chase reads an entry whose writes are still buffered    The buffered data is r
 Two consumers request the same core                       Not possible, a consumer drains only its own core
 AXI write-1-to-clear and a hardware set of one bit        The bit stays set (5.3)
 AXI read of a count that changes in that cycle            Either value (6.2)
-Event posted closer than 8 cycles before a request        In this response or a later one (4.3)
+Event posted less than 8 or 32 cycles before a request    In this response or a later one (4.3)
 Core reset during an AXI access                           SLVERR (8.1)
 AXI reset during an AXI access                            No response, a write may or may not apply (8.2)
 ========================================================  =====================================================================

@@ -168,6 +168,9 @@ arbiter for up to 24 cycles, and a full store holds it indefinitely
 section 4.3 and the latency limits are applied to uncontended events only.
 The latency limits also require that no consumer is active, and for the
 first beat that no producer posts, from 8 cycles before the handshake.
+These windows are shorter than the Interface's 32 cycles before the
+handshake, so the bench applies the limits in some cases that the
+Interface leaves free.
 
 Doorbells of a queue are matched in order to the events that start a
 response. The first event of a queue, and the first event after a short or
@@ -198,8 +201,8 @@ more than one way.
 * ``cons_req_ready`` is checked low from the cycle after the request
   handshake through the cycle of the last beat's handshake, and high in the
   cycle after it (Interface section 4.1).
-* The latency convention of Interface section 1 is applied to the resets:
-  the cycle in which ``rst_n`` is first sampled low is cycle 0, the ports of
+* Reset times are counted as Interface section 8 counts them: the cycle in
+  which ``rst_n`` is first sampled low is cycle 0, the ports of
   section 8.1 are low from cycle 3 and the AXI readies from cycle 4, and all
   are low through the cycle in which ``rst_n`` is first sampled high.
 * An access is cut short when its response first appears after the core
@@ -207,13 +210,14 @@ more than one way.
   sampled low. A response that appears no later than that may carry either
   OKAY with the old value or SLVERR with zero data (Interface section 8.1).
 * ``irq`` rises by the second cycle after the doorbell, one cycle for the
-  pending bit and one for ``irq`` (Interface section 5.3), and follows a
-  write of ``PENDING`` or ``IRQ_ENABLE`` two cycles after its response.
-* The batch interval is checked only while one consumer is active, since
-  Interface section 4.4 names no condition for several consumers.
-* The 8-cycle rule of Interface section 4.3 cannot hold while the arbiter
-  or a full store holds an event back, so it is applied to uncontended
-  events only (section 4).
+  pending bit and one for ``irq`` (Interface section 5.3). After a write of
+  ``PENDING`` or ``IRQ_ENABLE`` the bench lets ``irq`` follow up to two
+  cycles after the write's response, where Interface section 5.3 asks for
+  the cycle of the response; the tighter figure is not checked (section 8).
+* The batch interval is checked only while one consumer is active, as
+  Interface section 4.4 asks.
+* The 8-cycle rule of Interface section 4.3 is applied to uncontended
+  events only (section 4), and its 32-cycle figure is not checked.
 * All 1,024 entries must hold events after any earlier traffic, not only
   after a reset (Interface section 3.3). The full run therefore fills the
   store again each time the consumers stop in the middle of a drain, while
@@ -428,7 +432,15 @@ differently.
 ==============
 
 The sequence number wrap from 262,143 to 0 needs 262,144 posts from one
-producer and is not run. Scan mode is not exercised, since the Interface
+producer and is not run. The monitor does not check the following figures
+of the Interface: the 23 events that can be served before a posted event
+and the 12 freed entries within which a waiting producer is served
+(sections 3.1 and 3.3), the chase's read-ahead of one event (section 3.3),
+the 32-cycle availability figure (section 4.3), the empty response's 6
+cycles and the waits that contention adds to the latencies (section 4.4),
+``irq`` by the cycle of a write's response (section 5.3) and the AXI
+readies' rise for an access waiting through a reset (section 8.3). Scan
+mode is not exercised, since the Interface
 holds ``scan_mode`` and ``scan_en`` at 0 in function, and ``scan_out`` is
 not checked. Invalid queues and levels do not exist with ``LEVELS`` = 8.
 
