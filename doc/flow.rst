@@ -537,15 +537,15 @@ estimated again before the repair (317 ps on that net), and the slew
 repair buffers it (probe R23p: worst data slew 255.8 ps at SS; R23
 record, sections 2 to 4).
 It then reads the shift
-SDC over the functional one, lifts the case analysis on ``scan_en``,
-``scan_mode`` and the chain inputs, and repairs setup and hold again. Setup
+SDC over the functional one, lifts the case analysis on the chain inputs
+alone, and repairs setup and hold again. ``scan_en`` and ``scan_mode`` stay
+held, as sign-off holds them: the run-time SEQ libraries pass the clock
+through a gate held open by SE (section 9), so every gated register is
+timed, and the scan inputs' delays count from the same register as in
+sign-off (R25 record, section 2). Setup
 is repaired in this mode as well, because the shift SDC's max delay from
 ``rst_n``, through the reset bypass and a delay cell of the hold repair,
-missed by 7.7 ps at sign-off (run R14). OpenSTA passes
-no clock edge through an ICG whose test enable is held at 1, so under the
-shift SDC as sign-off reads it every gated register is untimed in the
-flow, and the chain inputs' hold misses of R10 (-31.9 ps at SS from
-``scan_in[12]``) were not seen by any repair. The new and resized cells are
+missed by 7.7 ps at sign-off (run R14). The new and resized cells are
 legalized with every other cell locked. On R10 the setup figure of this
 step at SS (-10.76 ps) matched sign-off's (-10.8 ps).
 
@@ -648,18 +648,18 @@ where marked, in the scan_shift mode.
 Check                          Rule
 =============================  ==========================================================
 Constraints match (both)       no warning while the SDC is read
-Unconstrained endpoint (both)  ``check_setup -verbose`` is clean; the scan_shift mode checks
-                               its ports, delays, loops and clocks only
+Unconstrained endpoint (both)  ``check_setup -verbose`` is clean
 Macros legal                   every macro is fixed, unturned, inside the core L and
                                overlaps no other
 Supplies connected             every supply pin is on a net of its kind, and each grid
                                passes ``check_power_grid``
 =============================  ==========================================================
 
-In the scan_shift mode every clock gate is held open by SE, and OpenSTA then
-passes no clock through it, so the gated registers are left to sign-off
-there. Global placement leaves cells off their rows, so CI checks the grid
-for its own shapes only.
+The flow's run-time SEQ libraries give the clock gate no ``when``
+condition on its clock arc, so OpenSTA passes the clock through a gate held
+open by SE, and the scan_shift mode's check covers every register. Global
+placement leaves cells off their rows, so CI checks the grid for its own
+shapes only.
 
 ``make ci-place`` then legalizes the placement (``3_place.odb``), and
 ``scripts/check_floorplan.py`` holds the floorplan and legal placed databases
@@ -762,22 +762,13 @@ The following items are open.
    (2.5 ns in and out) are the flow's own choice, since the locked limits
    give none. ``signoff/eqm.toml`` carries them as port entries, without
    which the sdc check fails.
-2. In the scan_shift mode OpenSTA passes no clock through a clock gate held
-   open by SE, so the flow's own timing of that mode leaves the gated
-   registers untimed. Sign-off times them.
-3. Extracted hold read in the extraction session was 20 ps worse than with
+2. Extracted hold read in the extraction session was 20 ps worse than with
    the SPEF read back for each corner. The final stage now reads it back.
-4. The flow loads the SS and FF corners. Only the clock slew step reads
+3. The flow loads the SS and FF corners. Only the clock slew step reads
    TT, for the clock pin slew.
-5. The placed utilization is reported by ``check_floorplan.py`` but held to
+4. The placed utilization is reported by ``check_floorplan.py`` but held to
    no limit.
-6. The routed repair times the shift mode with both corners loaded and
-   ``scan_en`` free, and the port delays then count from another register
-   than in sign-off's one-corner sessions with ``scan_en`` held. On R25 the
-   scan inputs' reference arrived 30 ps later at SS in the repair's session
-   than in sign-off's, and sign-off failed on hold from ``scan_in[11]``
-   (-4.9 ps at FF; R25 record, section 2).
-7. The routed repair's hold delay cells are placed on placement estimates
+5. The routed repair's hold delay cells are placed on placement estimates
    and can drive two loads far apart. In R25 one such ``HB4xp67`` was
    1.8 fF heavier once routed and took the routed setup from +39.5 to
    +12.4 ps on its path (R25 record, section 3). The final threshold swaps

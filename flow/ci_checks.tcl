@@ -29,14 +29,9 @@ tee -variable sdc_log -quiet [list read_sdc $sdc]
 record "$mode: sdc matches" [regexp -all -inline -line {^\[WARNING.*$} $sdc_log]
 estimate_parasitics -placement
 
-# The scan_shift mode opens every clock gate by SE, and OpenSTA then
-# passes no clock through them. Its gated registers are left to sign-off,
-# and only its ports are checked here.
-if {$mode eq "func"} {
-  tee -variable setup_log -quiet { check_setup -verbose }
-} else {
-  tee -variable setup_log -quiet { check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks }
-}
+# Both modes run every check, unconstrained endpoints and registers
+# without a clock included.
+tee -variable setup_log -quiet { check_setup -verbose }
 record "$mode: check_setup" [regexp -all -inline -line {^Warning.*$} $setup_log]
 
 # ----------------------------------------------------------------------------
