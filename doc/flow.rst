@@ -624,7 +624,7 @@ gates. The move comes with the repair's own nets (the slew buffers on the
 ``enq_queue`` fan-out, sized on placement estimates), and routing them
 alone among the kept wires moved those paths as much (run E15). Setup is
 therefore repaired once more on the filled layout by threshold swaps
-alone, with a 5 ps margin. The kit's
+alone, aimed at the plan's 30 ps after routing (section 7.5). The kit's
 threshold flavours share one layout, so a swap needs no new wire and
 leaves the extraction valid. The resizer's own swaps removed the wires of
 the 35 nets on the swapped cells through the global router's database
@@ -632,7 +632,9 @@ callbacks (run R12), so ``flow/final_timing.tcl`` only finds and lists the
 swaps, ``flow/apply_swaps.py`` makes them on the filled database outside
 OpenROAD's own, and ``flow/same_wires.py`` fails the stage if any net's
 wire differs from the filled database's. On R12 nine swaps took setup
-to +6.8 ps.
+to +6.8 ps with a 5 ps aim. With the 30 ps aim, 18 swaps took the filled
+layout of R26 from +11.6 to +38.4 ps, with hold unchanged (+18.2 ps at SS,
++9.6 ps at FF; probe R26m).
 ``flow/final_views.tcl`` then writes the DEF, netlist and SPEF with the
 stage figures and runs the flow's own static IR analysis of each rail
 (``analyze_power_grid``), and ``flow/stream_gds.py`` streams the GDS with the kit's
@@ -772,4 +774,4 @@ The following items are open.
    and can drive two loads far apart. In R25 one such ``HB4xp67`` was
    1.8 fF heavier once routed and took the routed setup from +39.5 to
    +12.4 ps on its path (R25 record, section 3). The final threshold swaps
-   aim at 5 ps, not at the plan's 30 ps.
+   recover such a loss without a new wire.

@@ -46,8 +46,11 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The swaps aim at the plan's setup margin after routing (30 ps, plan,
+# section 7.5): the routing of the repair's changes can leave a path under
+# it that a faster flavour of its cells brings back without a new wire.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap
+repair_timing -setup -setup_margin 30 -sequence vt_swap
 lappend figures "swapped" [timing_figures]
 
 set handle [open $build/6_2_swaps.txt w]
