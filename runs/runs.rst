@@ -152,6 +152,12 @@ E25   7659a11  ECO sign-off, clean  +9.3 ps    0 ps       -2.6 ps    0         0
 R25b  2f638ee  sign-off slack       +12.4 ps   0 ps       +9.6 ps    --        0       --         R25's routed database, shift mode
                                                                                                   repaired with scan_en held: slack
                                                                                                   group passes; probe
+R26m  4e68aa7  final (flow)         +38.4 ps   0 ps       +9.6 ps    0         0       --         R26's final stage again with swaps
+                                                                                                  aimed at 30 ps: 18 swaps from +11.6 ps;
+                                                                                                  probe
+R26   4e68aa7  sign-off (clean)     +38.4 ps   0 ps       +9.6 ps    0         0       7,948 um2  clean clone, flow to 6_1_fill at
+                                                                                                  1e94f58, final stage on at 4e68aa7:
+                                                                                                  SIGNOFF PASS, release bars pass
 E15   e14af8c  sign-off (ECO)       +6.1 ps    --         -0.7 ps    0         0       7,914 um2  E13 with only the 3,026 changed nets
                                                                                                   routed, in 17 min; hold at FF met,
                                                                                                   shift hold, one clock pin and slew
@@ -169,7 +175,7 @@ R01 to R04 have records of their own in this folder, R05 to R07 share
 E15 and E16 share ``eco15_incremental_route.rst``, R14 to R16 share
 ``r14_planned_trees.rst``, R17 has ``r17_clean_signoff.rst`` and E17 ``e17_clean_eco.rst``, R19 has
 ``r19_clean_signoff.rst`` and E19 ``e19_clean_eco.rst``, R20 and R20a share ``r20_clean_signoff.rst``,
-and E20 has ``e20_clean_eco.rst``. R21 and E21 share ``r21_gated_roots.rst``, R21g, R22, E22 and E22s share ``r22_clean_signoff.rst``, R23 and R23p share ``r23_split_inputs.rst``, R24 and E24 share ``r24_clean_signoff.rst``, E24a and E24b share ``e24a_layer_assignment.rst``, R24p and R25a share ``r25a_gates_at_registers.rst``, and R25, R25b and E25 share ``r25_clean_signoff.rst``. The hand-off views of R13 to E24 and their read-back have a record of their own, ``views_handoff.rst``. The figures of R14 and R16 are the flow's own after
+and E20 has ``e20_clean_eco.rst``. R21 and E21 share ``r21_gated_roots.rst``, R21g, R22, E22 and E22s share ``r22_clean_signoff.rst``, R23 and R23p share ``r23_split_inputs.rst``, R24 and E24 share ``r24_clean_signoff.rst``, E24a and E24b share ``e24a_layer_assignment.rst``, R24p and R25a share ``r25a_gates_at_registers.rst``, R25, R25b and E25 share ``r25_clean_signoff.rst``, and R26, R26m and E26 share ``r26_clean_signoff.rst``. The hand-off views of R13 to E24 and their read-back have a record of their own, ``views_handoff.rst``. The figures of R14 and R16 are the flow's own after
 routing the repair's changes, and those of R15 are at global route. The DRC figures are the router's own counts:
 R04 and R07 after their first pass, R05 at 80% of its first pass. Setup and hold of
 R05 to R07 are on the global routes. R05a to R06 were run on the flow of

@@ -11,7 +11,7 @@ SS (0.63 V, 100 C) with 5% on-chip variation, in an L-shaped outline.
 
 ![Routed design, run R25](runs/eqm_route.png)
 
-The picture shows run R25 after detailed routing, M2 to M7: the L, the
+The picture shows run R25 (whose routes R26 shares up to the routed repair) after detailed routing, M2 to M7: the L, the
 descriptor SRAMs along the north edge of the west arm and the link SRAMs
 at the east end of the south arm, with the densest wiring over the queue
 table in the south arm.
@@ -19,19 +19,17 @@ table in the south arm.
 ## Status
 
 The signed-off release is 1.1, commit `96b7303`, with both levels signed
-off from R24 and E24. A new clean run, R25 and E25 (`make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `7659a11` with
-`build/` empty, `runs/r25_clean_signoff.rst`), was made for release 1.2 on
-a flow that has every clock gate at its registers, splits the routed
-repair's nets beside their drivers, gives every changed net the chance of
-the upper layers and unroutes the nets whose wires split in a pin ahead of
-each routing of changes. R25 fails sign-off on one path: hold in the
-`scan_shift` mode from `scan_in[11]` to the SI pin of consumer 2's
-`inflight_last`, -1.5 ps at TT and -4.9 ps at FF, because the routed
-repair counts the scan inputs' delay from another register than sign-off
-does (R25 record, section 2); commit `2f638ee` fixes it on probe R25b,
-not yet in a clean run. Release 1.2 has therefore not been made, and the README's target table below stays at release 1.1's
-figures.
+off from R24 and E24. Run R26 (`runs/r26_clean_signoff.rst`) is the clean
+run for release 1.2: `make signoff SIGNOFF_ARGS=--record` on a clean clone
+with `build/` empty, the flow to the filled layout at commit `1e94f58` and
+from the final stage on at `4e68aa7` (the two commits share every input of
+the earlier stages, so their stamps matched). Its frozen design passes
+sign-off and the release bars (`SIGNOFF PASS eqm`), with +38.4 ps of setup
+at SS, which meets the plan's +30 ps, and +9.6 ps of hold at FF in both
+modes. Its kit update ECO, E26, passes sign-off too (`SIGNOFF PASS eqm_eco`)
+with every own check. Not yet run on R26 and E26: the ECO level's release
+bars, DRC draws with other seeds, the views' read-back and repeated build;
+release 1.2 is to be named once they are run.
 
 Releases are named by their commit; the repository carries no tags. The
 releases are listed in the following table.
@@ -44,29 +42,28 @@ releases are listed in the following table.
 Each release builds from its own commit, since every run result is
 rebuilt from committed files.
 
-The two levels of R25 and E25 are listed in the following table.
+The two levels of R26 and E26 are listed in the following table.
 
 | Level | Sign-off command | Own checks | Signed off |
 |---|---|---|---|
-| Frozen design (`signoff/eqm.toml`), R25 | `SIGNOFF FAIL eqm: 27 passed; failed: slack` (hold in `scan_shift` at TT and FF, `runs/excerpts/r25_signoff.txt`); DRC clean on three draws | scan shift, SLVT share, clock report, gate leads, floorplan, four-state pass (`runs/excerpts/r25_own_checks.txt`) | no |
-| Kit update ECO (`signoff/eqm_eco.toml`), E25 | `SIGNOFF FAIL eqm_eco: 28 passed; failed: slack`, on the same path (hold in `scan_shift` at FF, -2.6 ps; `runs/excerpts/e25_signoff.txt`); its DRC seeds and release run were not run | scan shift, SLVT share, clock report, gate leads (51.0 ps at worst), floorplan, four-state pass (`runs/excerpts/e25_own_checks.txt`) | no |
+| Frozen design (`signoff/eqm.toml`), R26 | `SIGNOFF PASS eqm: 28 passed` (`runs/excerpts/r26_signoff.txt`); release bars `SIGNOFF PASS eqm: 29 passed` (`runs/excerpts/r26_release.txt`) | scan shift, SLVT share, clock report, gate leads, floorplan, four-state pass (`runs/excerpts/r26_own_checks.txt`) | yes |
+| Kit update ECO (`signoff/eqm_eco.toml`), E26 | `SIGNOFF PASS eqm_eco: 29 passed` (`runs/excerpts/e26_signoff.txt`); release bars not run | every own check passes (`runs/excerpts/e26_own_checks.txt`) | yes |
 
-The main figures of R25 against R24 (the released run) are listed in the
-following table; the R25 record gives the rest.
+The main figures of R26 against R25 are listed in the following table;
+the R26 record gives the rest.
 
-| Figure | R24 | R25 |
+| Figure | R25 | R26 |
 |---|---|---|
-| Setup WNS, `func` at SS (plan: +30 ps) | +8.8 ps | +12.4 ps |
-| Hold WNS, `scan_shift` at SS / TT / FF (plan: +8 ps) | +19.4 ps / n.r. / +10.1 ps | +1.3 / -1.5 / -4.9 ps (probe R25b: +18.6 / +15.4 / +9.6 ps) |
-| Worst clock gate lead over its registers (plan: 60 ps) | 166.7 ps | 47.7 ps |
-| `clk` mean insertion and register spread at SS | 350.2 ps, 106.7 ps | 259.5 ps, 90.5 ps |
-| `aclk` against `clk`, SS and FF (plan: 10 ps) | 7.2 ps behind, 0.1 ps ahead | 5.4 ps behind, 0.5 ps behind |
-| Port register skew, `clk` at SS (limit 58.1 ps) | 38.4 ps | 43.5 ps |
-| Cell area, power | 8,043 um2, 49.69 mW | 7,948 um2, 52.31 mW |
-| ECO: routing of the first pass's changes | +42.8 to -39.1 ps | +31.0 to +3.1 ps |
-| ECO: setup WNS after the swaps | +9.8 ps | +10.4 ps |
-
-n.r. marks a figure that the R24 record does not give.
+| Setup WNS, `func` at SS (plan: +30 ps) | +12.4 ps | +38.4 ps |
+| Hold WNS, `scan_shift` at SS / TT / FF (plan: +8 ps) | +1.3 / -1.5 / -4.9 ps | +18.6 / +15.4 / +9.6 ps |
+| Hold WNS, `func` at FF | +9.4 ps | +9.6 ps |
+| Worst clock gate lead over its registers (plan: 60 ps) | 47.7 ps | 47.7 ps |
+| `clk` mean insertion and register spread at SS | 259.5 ps, 90.5 ps | 259.5 ps, 90.5 ps |
+| `aclk` against `clk`, SS and FF (plan: 10 ps) | 5.4 ps behind, 0.5 ps behind | 5.4 ps behind, 0.5 ps behind |
+| Port register skew, `clk` at SS (limit 58.1 ps) | 43.5 ps | 43.5 ps |
+| Cell area, power | 7,948 um2, 52.31 mW | 7,948 um2, 52.31 mW |
+| ECO: first pass, repaired and routed | +31.0 to +3.1 ps | +42.1 to +18.7 ps (flow's own) |
+| ECO: setup after the swaps | +10.4 ps | +30.5 ps (flow's own) |
 
 The targets are listed against the measured results in the following table.
 
@@ -157,26 +154,17 @@ Other targets are listed in the following table.
 
 ## Open items
 
-- R25 fails sign-off on hold in `scan_shift` from `scan_in[11]` (-1.5 ps
-  at TT, -4.9 ps at FF). The routed repair timed the shift mode with
-  `scan_en` free, because OpenSTA passes no clock through a clock gate held
-  open with the kit's libraries, and the scan inputs' delay then counted
-  from `irq[5]` (269.2 ps at SS) where sign-off counts it from queue 28's
-  `meta_flops[20]` (238.9 ps). The repair saw +31.7 ps at SS where
-  sign-off sees +1.3 ps (R25 record, section 2). Commit `2f638ee` drops
-  the clock gates' enable condition from the flow's run-time libraries and
-  holds `scan_en` in the repair's shift mode, and probe R25b, run from
-  R25's routed database, passes sign-off's `slack` group with +9.6 ps of
-  hold at worst. The fix has not been through a clean `make signoff`.
-- The plan's setup margin after routing (+30 ps, section 7.5) is missed:
-  +12.4 ps in R25 (R24: +8.8 ps). Its causes in R24, the split placed 90 um
-  from its driver and the changed nets kept off the upper layers, are
-  fixed, and probe R25a on R24's placement kept +42.0 ps through the
-  routing of changes (R25a record, section 3). In R25 a hold delay cell
-  of the routed repair, driving two loads 25 um apart, was 1.8 fF heavier
-  once routed and took its path from +39.5 to +12.4 ps (R25 record,
-  section 3). The class has had three attempts (R19 to R22, R24, R25) and
-  stays listed with its best figure.
+- The routed repair's delay cells are placed on placement estimates, and
+  routing its changes still costs setup: +38.8 to +11.6 ps in R26, on a
+  hold delay cell driving two loads 25 um apart. The final threshold swaps
+  now aim at the plan's +30 ps and recover it without a new wire (R26:
+  +38.4 ps; R26 record, section 3). One of R26's 18 swaps exchanges that
+  delay cell (`HB4xp67_ASAP7_75t_R`) for a `BUFx4_ASAP7_75t_SL` of the
+  same width, which the resizer counts as equivalent; LVS and DRC pass.
+- The ECO's routed repair still loses about 23 ps per pass in the routing
+  of its changes (E26 first pass: +42.1 to +18.7 ps, flow's own timing).
+  The loss was not traced beyond the placement estimate's bias on long
+  select nets (E24a record).
 - The clock gates now drive their registers directly (1,756 gates for the
   RTL's 511), and every gate leads its registers by at most 47.7 ps
   against the plan's 60 ps (R25, `make check-gates`). The cost is 2.6 mW
